@@ -1,0 +1,241 @@
+SCONE-SDM specification
+=======================
+
+SCONE-SDM is the soft-decision LLR demapper of one NAND channel. It receives
+the read planes of 2,048-cell wordline segments from the channel read buffer,
+turns each cell's twelve victim bits and four neighbour bits into four 5-bit
+LLRs, and hands two cells per cycle to the LDPC decoder. The block is one flat
+level, ``scone_sdm``, on ASAP7, closed at 1.0 GHz on aged setup views. What is
+seen at its ports is specified in the SCONE-SDM interface (all sections); this
+page explains how the block is built and why its sizes are what they are.
+
+Rates and clocks
+----------------
+
+A 3,600 MT/s byte-wide channel delivers 28.8 Gbit/s. Each cell takes 16 plane
+bits, so the channel carries 1.8 Gcell/s. At two cells per cycle the core needs
+0.9 GHz, and 10% more covers read retries and packet headers, which gives the
+1.0 GHz ``core_clk``. The read-buffer stream runs at 600 MHz with 64-bit words,
+38.4 Gbit/s or 2.4 Gcell/s, so a 513-word segment packet arrives in 855 ns
+while its 1,024 output beats take 1,024 ns. The stream is the faster side, and
+the slack of 169 ns per segment carries the configuration packets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - source
+   * - ``core_clk``
+     - 1,000 ps
+     - 30 ps
+     - 8 ps
+     - north edge, middle
+   * - ``buf_clk``
+     - 1,666.7 ps
+     - 50 ps
+     - 8 ps
+     - west edge
+   * - both in ``shift``
+     - 10,000 ps
+     - as above
+     - as above
+     -
+
+The clocks are asynchronous. The input FIFO, the reset synchronizers and their
+acknowledgements are the only paths between them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - unit (instance)
+     - clock
+     - function
+   * - reset (``u_reset``)
+     - both
+     - reset synchronizers, the cross-domain reset handshakes and the test
+       bypass
+   * - ingest (``u_ingest``)
+     - both
+     - 16-entry asynchronous FIFO of 65-bit words with Gray pointers, and the
+       stream-side packet tracker
+   * - packet decoder (``u_packet``)
+     - ``core_clk``
+     - header checks, buffer manager, job queue, shadow writes, the apply rule
+       of the shadows and the metric record
+   * - line buffers (``u_lb0`` to ``u_lb3``)
+     - ``core_clk``
+     - four 256 x 64 SRAMs, two per segment buffer
+   * - transpose (``u_transpose``)
+     - ``core_clk``
+     - load and shift banks that turn plane words into cell pairs, the credit
+       check, and the metric copy
+   * - decode (``u_decode``)
+     - ``core_clk``
+     - Gray decode, region index, neighbour state, region and prior lookups,
+       shadow and live tables, control word
+   * - lanes (``u_lane0``, ``u_lane1``)
+     - ``core_clk``
+     - one cell each per cycle: metric read from two 64 x 256 SRAMs, prior
+       add, max* over classes and over states, LLR
+   * - output (``u_output``)
+     - ``core_clk``
+     - 16-entry FIFO with a registered head, credit counter, LLR port
+
+Pipeline and latency
+--------------------
+
+Stage 0 is the transpose output register, where the latency requirement
+starts. Each stage register is clock-gated by its incoming valid, and no stage
+stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - stage
+     - work
+     - state per lane
+   * - 1
+     - Gray decode, region index, neighbour state
+     - 8 + 4 bits
+   * - 2
+     - region and prior lookup, scale shift taken from the live control word
+     - 6 + 32 + 2 bits
+   * - 3
+     - the region is the SRAM address, latched by the macro
+     - in the macro
+   * - 4
+     - read data captured next to the SRAM pins, priors delayed to match
+     - 512 + 32 bits
+   * - 5
+     - prior added to each score
+     - 64 x 9 bits
+   * - 6, 7
+     - max* over classes, two levels
+     - 32 x 10, 16 x 10 bits
+   * - 8, 9, 10
+     - max* over the eight states on each side of each page bit
+     - 32, 16, 8 x 10 bits
+   * - 11
+     - difference, scale, saturation, written into the output FIFO, whose
+       head register drives the port
+     - 4 x 5 bits
+
+A cell therefore reaches the port 11 cycles after stage 0 against the limit of
+12. The five max* stages use one circuit, so it is built for one cycle on the
+aged slow corner: both differences are formed in parallel, the correction
+comes from the low four bits of the difference and a flag for a difference of
+16 or more, the three incremented maxima are formed beside the compare, and
+the final select comes last. The results of the lone trial of one max* level
+are in the run record of that trial.
+
+The transpose issues a pair only when the output FIFO has room for it and for
+every pair in flight, which the credit counter in the output unit tracks.
+``llr_ready`` drives only the FIFO head, its read pointer and the counter, and
+the counter's output is a register, so the late ready of the decoder never
+reaches a pipeline enable. Sixteen credits cover the 12 stages from stage 0 to
+the FIFO and the return of a credit, so the port can deliver a beat every
+cycle.
+
+Table updates
+-------------
+
+The region table, the prior table and the control word each have a shadow.
+A configuration packet is written into its shadow as it arrives, and the
+decoder records with it the number of segments received before it. A counter
+in the decoder counts the segments whose last pair has been looked up (left
+stage 1). When that count reaches the recorded number the shadow is copied
+into the live table at the next clock edge, which is at the latest the edge at
+which the first pair of the following segment enters stage 1. The scale shift
+is read at stage 2 together with the tables and travels with the pair to stage
+11, so a change of shift never reaches an earlier segment. A second packet for
+a table whose shadow is still waiting stays at the head of the input FIFO until
+the copy. The copy depends only on segments that are already in the line
+buffers, so it cannot wait for the stream.
+
+The metric table has no shadow, because its memories are single-port, fixed
+in size and read every cycle. A metric packet is instead staged in a free
+segment buffer, which holds exactly its 512 words. When its last word has
+arrived with ``s_axis_tlast`` it joins the job queue behind the segments before
+it. At the head of the queue the transpose waits until stages 0 to 3 hold no
+valid pair, then reads the buffer eight words from each half at a time into
+its load bank and writes row ``r`` from the west half and row ``r + 32`` from
+the east half into the A and B memories of both lanes. The copy takes 260
+cycles. A record of the staged packet survives a core reset, and an
+interrupted copy starts again from its first row, so a metric update is
+applied whole or not at all.
+
+Resets
+------
+
+Each reset has a synchronizer in its own domain and one in the other domain.
+The own-domain synchronizer asserts at once and releases after two edges. The
+other domain sees the reset through a chain of three flip-flops, the first set
+asynchronously by the reset pin and the other two plain, so the level there
+rises and falls on its own clock edges. Each side's reset level is held by a
+flip-flop that the reset pin sets at once and that clears only after the own
+synchronizer has released and the other side has acknowledged, through three
+more flip-flops, that it has seen the reset. A pulse of any width on either pin
+therefore puts both sides of the input FIFO through the whole sequence.
+
+A core reset empties the FIFO by loading the read pointer from the
+synchronized write pointer until the stream side has stopped, and the stream
+side's packet tracker then discards the rest of the packet that was in
+progress. A stream reset stops the write side at once, and the core side
+empties the FIFO in the same way during the first three cycles after it sees
+the reset, then acknowledges. The write pointer is cleared only when both
+resets are seen together, as at power-on, so the Gray pointers never jump
+while the other side is reading them.
+
+Control registers take a synchronous reset from a copy of the reset level
+retimed by one flip-flop. Datapath registers have no reset. The reset
+synchronizers use ``DFFASRHQNx1``, and they are the only flip-flops outside the
+scan chains.
+
+Test and scan
+-------------
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. Every clock gate takes ``scan_en`` as its test enable. The reset
+levels are taken from the reset pins while ``test_mode`` is 1. ``scan_in`` and
+``scan_out`` are ANDed with ``test_mode`` at the boundary, so no functional
+path reaches a test port. The flow replaces every flip-flop but the reset
+synchronizers with ``SDFHx1`` after the floorplan and stitches eight chains by
+location after global placement: chain 0 holds the ``buf_clk`` flip-flops and
+chains 1 to 7 the ``core_clk`` flip-flops, balanced within 5%.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_lb0.u_mem``, ``u_lb2.u_mem``
+     - ``fakeram_256x64``
+     - segment buffer 0, planes 0 to 7 (west) and 8 to 15 (east)
+   * - ``u_lb1.u_mem``, ``u_lb3.u_mem``
+     - ``fakeram_256x64``
+     - segment buffer 1, planes 0 to 7 (west) and 8 to 15 (east)
+   * - ``u_lane0.u_metric_a.u_mem``, ``u_lane0.u_metric_b.u_mem``
+     - ``fakeram7_64x256``
+     - lane 0 metric table, states 0 to 7 and 8 to 15
+   * - ``u_lane1.u_metric_a.u_mem``, ``u_lane1.u_metric_b.u_mem``
+     - ``fakeram7_64x256``
+     - lane 1 metric table, states 0 to 7 and 8 to 15
+
+Plane word ``w`` of plane ``j`` is stored at address ``32 (j mod 8) + w``. Both
+macros have one read-write port, a 218 ps clock-to-data on a typical-only view
+(derated by 10% at sign-off) and every pin on one side edge on M4. The kit
+ships no model of ``fakeram7_64x256`` and a model of ``fakeram_256x64`` that
+ORs new data into the stored word, so every simulation uses the project's own
+replace-on-write models in ``tb/models``.
