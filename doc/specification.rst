@@ -239,3 +239,108 @@ macros have one read-write port, a 218 ps clock-to-data on a typical-only view
 ships no model of ``fakeram7_64x256`` and a model of ``fakeram_256x64`` that
 ORs new data into the stored word, so every simulation uses the project's own
 replace-on-write models in ``tb/models``.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as it is high, sized so that the
+standard cells after scan substitution, the tap cells and the macros fill 52%
+of the core. The floorplan script derives it from the synthesized netlist, so
+the outline follows the design until RTL freeze, when it is fixed. With
+``NUM_CLASSES`` = 3 the first synthesis gave 8,334 um2 of cells, 880 um2 of
+scan growth for 12,072 flip-flops, about 6,800 taps and 9,033 um2 of macros,
+which gives a core of 230.85 x 153.90 um inside a 1.08 um margin.
+
+Data moves from west to east::
+
+        north: core_clk, core_rst_n, err_packet
+   +--------------------------------------------------------------------+
+   |        |     |     |         |[MA0 >]   lane 0      [< MB0]|       |
+   | ingest | LB0 | LB2 | decode  |            LSE              | lane  |
+ W | FIFO   |<pins|pins>| tables  |-----------------------------| tails | E
+   | packet | LB1 | LB3 |transpose|            LSE              |output |
+   |        |     |     |         |[MA1 >]   lane 1      [< MB1]| FIFO  |
+   +--------------------------------------------------------------------+
+        south: scan ports
+
+The west 8% of the core is the ingest band. The line buffers stand in two
+columns back to back beside it. The west column (``LB0``, ``LB1``, planes 0 to
+7) keeps orientation R0, so its pins face the ingest band that writes it, and
+the east column (``LB2``, ``LB3``, planes 8 to 15) is mirrored (MY), so its
+pins face the transpose. Only 16 bits per cycle cross between the columns.
+Each lane's metric macros sit flush with the north (lane 0) or south (lane 1)
+core edge, A from 40% of the core width and B ending 8% short of the east
+edge, with their pin edges facing each other across the lane's logic. Lane 1
+is the mirror of lane 0 (R180 and MX). The east strip holds the lane tails and
+the output FIFO, and the LLR pins sit in the middle 40% of the east edge.
+Every macro has a 1.08 um hard keep-out, and the rows beside each pin edge
+leave room for the capture flip-flops and the hold buffers of the inputs.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``s_axis_*``, ``buf_clk``, ``buf_rst_n``
+     - M4
+   * - north
+     - ``core_clk`` (middle 10%), ``core_rst_n``, ``err_packet``
+     - M5
+   * - east
+     - ``llr_*`` (middle 40%)
+     - M4
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - pitch
+   * - M1, M2
+     - followpins on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps over the rows, and over the macros to tie their M4 pins
+     - 0.12 um
+     - 5.4 um (2.7 um over macros)
+   * - M6
+     - straps
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh, nothing but power; the M9 straps are the block's supply pins
+     - 1.6 um
+     - 21.6 um
+
+Signals use M2 to M7, with M1 left to the cells' own pins. The drop budget is
+2% of the supply on each rail. The block is expected to draw about 80 mW at
+its workload (32 mW of it in the macros at the specification's 3 mW per line
+buffer and 5 mW per metric macro), about 115 mA at 0.7 V, against 14 mV per
+rail. Each pair of M9 straps 21.6 um apart feeds a 21.6 um column of rows,
+so the M8 and M9 mesh carries the current to within half a pitch of every
+cell, and the M5 to M7 straps at 5.4 to 10.8 um keep the local drop on the
+followpins small. This is an estimate from the plan. The first whole sign-off
+run measures the drop at the workload's power.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge and ``buf_clk`` on the
+west edge. Each tree has its trunk, every net above the leaf buffers, on M6
+and M7 only, with the leaf nets on M2 to M7. The SRAM clock pins are balanced
+with the register tree, and the slew limit is 45 ps on clock nets. The tree is
+built in the clock tree stage of the flow, which follows placement.

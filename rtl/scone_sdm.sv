@@ -1,7 +1,7 @@
 // SCONE-SDM LLR demapper
 
 module scone_sdm #(
-  parameter int NUM_CLASSES = 4
+  parameter int NUM_CLASSES = 3
 ) (
   input  logic        buf_clk,
   input  logic        buf_rst_n,

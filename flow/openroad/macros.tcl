@@ -1,0 +1,105 @@
+# Macro placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 2_floorplan.odb 0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set core_width [expr {$core_x1 - $core_x0}]
+set site [expr {round($site_width * $dbu)}]
+set row [expr {round($row_height * $dbu)}]
+
+proc snap_down {value origin step} {
+    return [expr {$origin + (($value - $origin) / $step) * $step}]
+}
+
+proc snap_up {value origin step} {
+    return [expr {$origin + (($value - $origin + $step - 1) / $step) * $step}]
+}
+
+# Find the macros by master, then by instance name
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+foreach index {0 1 2 3} {
+    set line_buffer($index) [find_macro $line_buffer_master "*u_lb$index*"]
+}
+foreach lane {0 1} {
+    foreach side {a b} {
+        set metric($lane$side) [find_macro $metric_master "*u_lane$lane*metric_$side*"]
+    }
+}
+
+proc macro_width {inst} {
+    return [[$inst getMaster] getWidth]
+}
+
+proc macro_height {inst} {
+    return [[$inst getMaster] getHeight]
+}
+
+# Place one macro by its lower-left corner
+proc put_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    log_step [format "%-28s %-5s at (%.3f, %.3f)" [$inst getName] $orient \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+
+# Line-buffer columns
+# The ingest band takes the west 8% of the core. Both columns sit back to back,
+# so the west column's pins face the ingest band and the east column's pins
+# face the transpose band.
+set lb_width [macro_width $line_buffer(0)]
+set lb_height [macro_height $line_buffer(0)]
+set west_x [snap_up [expr {$core_x0 + round(0.08 * $core_width)}] $core_x0 $site]
+set east_x [snap_up [expr {$west_x + $lb_width}] $core_x0 $site]
+set north_y [snap_down [expr {$core_y1 - $lb_height}] $core_y0 $row]
+put_macro $line_buffer(0) $west_x $north_y R0
+put_macro $line_buffer(1) $west_x $core_y0 R0
+put_macro $line_buffer(2) $east_x $north_y MY
+put_macro $line_buffer(3) $east_x $core_y0 MY
+
+# Metric macros
+# Lane 0 is flush with the north edge and lane 1 with the south edge. Metric A
+# starts at 40% of the core width, past the decode and transpose band, and
+# metric B ends 8% short of the east edge to leave room for the lane tails and
+# the output FIFO. A and B face each other across the lane logic.
+set metric_width [macro_width $metric(0a)]
+set metric_height [macro_height $metric(0a)]
+set metric_a_x [snap_up [expr {$core_x0 + round(0.40 * $core_width)}] $core_x0 $site]
+set metric_b_x [snap_down [expr {$core_x1 - round(0.08 * $core_width) - $metric_width}] $core_x0 $site]
+set metric_north_y [snap_down [expr {$core_y1 - $metric_height}] $core_y0 $row]
+put_macro $metric(0a) $metric_a_x $metric_north_y MY
+put_macro $metric(0b) $metric_b_x $metric_north_y R0
+put_macro $metric(1a) $metric_a_x $core_y0 R180
+put_macro $metric(1b) $metric_b_x $core_y0 MX
+
+check_macros
+
+# Cut rows around the macros and add taps
+tapcell \
+    -distance $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master $tap_master \
+    -halo_width_x $macro_halo \
+    -halo_width_y $macro_halo
+
+save_stage 2_macros

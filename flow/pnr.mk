@@ -1,0 +1,75 @@
+# Floorplan, power grid, scan and placement
+
+PNR_DIR ?= build/pnr
+PNR_SCRIPTS := flow/openroad
+PNR_SDC := flow/constraints/flow.sdc flow/constraints/func.sdc flow/constraints/common.sdc
+PNR_NETLIST ?= $(SYNTH_DIR)/scone_sdm.v
+
+# Hash each stage's own inputs by content
+# A stamp is rewritten only when its hash moves, and the databases from the
+# stage before are taken by date, since each is rewritten only when its own
+# stamp moved.
+pnr_hash = $(shell { sha256sum $(1) 2>&1; echo $(2); } | sha256sum | cut -c1-64)
+define pnr_stamp
+$(1)_HASH := $$(call pnr_hash,$(PNR_SCRIPTS)/common.tcl $(PNR_SCRIPTS)/$(1).tcl $(2),$(3))
+$$(shell mkdir -p $(PNR_DIR) && { [ "$$$$(cat $(PNR_DIR)/.$(1).sha256 2>/dev/null)" = "$$($(1)_HASH)" ] || echo $$($(1)_HASH) > $(PNR_DIR)/.$(1).sha256; })
+endef
+$(eval $(call pnr_stamp,floorplan,$(PNR_SDC),tech $(TECH_HASH)))
+$(eval $(call pnr_stamp,macros,,))
+$(eval $(call pnr_stamp,pins,,))
+$(eval $(call pnr_stamp,pdn,,))
+$(eval $(call pnr_stamp,scan,,))
+$(eval $(call pnr_stamp,place,$(PNR_SDC) $(PNR_SCRIPTS)/scan.tcl,))
+$(eval $(call pnr_stamp,repair,$(PNR_SDC),))
+
+# Run one stage script with its log
+define pnr_run
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "== $(1): $(PNR_SCRIPTS)/$(1).tcl, $(THREADS) threads"
+	@start=$$SECONDS; \
+	PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(PNR_NETLIST) FLOW_SDC=flow/constraints/flow.sdc THREADS=$(THREADS) \
+	    openroad -no_init -exit $(PNR_SCRIPTS)/$(1).tcl 2>&1 | tee $(PNR_DIR)/logs/$(1).log | grep --line-buffered -E '^\[flow\]|ERROR|^Error'; \
+	status=$${PIPESTATUS[0]}; \
+	echo "== $(1): exit $$status after $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/$(1).log; \
+	exit $$status
+endef
+
+.PHONY: floorplan pdn scan place repair check picture
+
+floorplan: $(PNR_DIR)/2_pins.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+scan: $(PNR_DIR)/2_scan.odb
+place: $(PNR_DIR)/3_place.odb
+repair: $(PNR_DIR)/3_repair.odb
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/.floorplan.sha256 $(PNR_NETLIST) $(TECH_DIR)/manifest.json
+	$(call pnr_run,floorplan)
+
+$(PNR_DIR)/2_macros.odb: $(PNR_DIR)/.macros.sha256 $(PNR_DIR)/2_floorplan.odb
+	$(call pnr_run,macros)
+
+$(PNR_DIR)/2_pins.odb: $(PNR_DIR)/.pins.sha256 $(PNR_DIR)/2_macros.odb
+	$(call pnr_run,pins)
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/.pdn.sha256 $(PNR_DIR)/2_pins.odb
+	$(call pnr_run,pdn)
+
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/.scan.sha256 $(PNR_DIR)/2_pdn.odb
+	$(call pnr_run,scan)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/.place.sha256 $(PNR_DIR)/2_scan.odb
+	$(call pnr_run,place)
+
+$(PNR_DIR)/3_repair.odb: $(PNR_DIR)/.repair.sha256 $(PNR_DIR)/3_place.odb
+	$(call pnr_run,repair)
+
+# Own floorplan and scan check on the placed database
+check: $(PNR_DIR)/3_place.odb
+	@echo "== check: scripts/check_floorplan.tcl"
+	PNR_DIR=$(PNR_DIR) CHECK_FLOORPLAN_DB=$(PNR_DIR)/2_scan.odb CHECK_PLACED_DB=$(PNR_DIR)/3_place.odb \
+	    openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check.log | grep -E '^(PASS|FAIL|reading)|failed|Error'
+
+picture: $(PNR_DIR)/layout.png
+
+$(PNR_DIR)/layout.png: $(PNR_DIR)/3_repair.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/3_repair.def --out $@
