@@ -12,6 +12,7 @@ CELLS = 2048
 BEATS = 1024
 STATES = 16
 CLASSES = 4
+NUM_CLASSES = 3
 REGIONS = 64
 LLR_LIMIT = 15
 MASK64 = (1 << 64) - 1
@@ -85,10 +86,12 @@ STATES_BIT0 = [[s for s in range(STATES) if not (gray_encode(s) >> p) & 1] for p
 STATES_BIT1 = [[s for s in range(STATES) if (gray_encode(s) >> p) & 1] for p in range(4)]
 
 
-def tree8(values):
-    low = max_star(max_star(values[0], values[1]), max_star(values[2], values[3]))
-    high = max_star(max_star(values[4], values[5]), max_star(values[6], values[7]))
-    return max_star(low, high)
+def tree(leaves, combine):
+    """max* over (states, value) leaves, in pairs of neighbours, to one value."""
+    while len(leaves) > 1:
+        leaves = [(left[0] + right[0], combine(("state", left[0], right[0]), left[1], right[1]))
+                  for left, right in zip(leaves[0::2], leaves[1::2])]
+    return leaves[0][1]
 
 
 class Tables:
@@ -115,7 +118,7 @@ class Tables:
 class Demapper:
     """Per-cell LLRs for one set of tables."""
 
-    def __init__(self, tables, num_classes=4):
+    def __init__(self, tables, num_classes=NUM_CLASSES):
         if not tables.complete():
             raise ValueError("segment decoded before all four tables were loaded")
         if num_classes not in (3, 4):
@@ -124,28 +127,44 @@ class Demapper:
         self.num_classes = num_classes
         self.cache = {}
 
-    def state_metric(self, scores):
+    def state_metric(self, scores, combine=None, state=None):
+        combine = combine or (lambda position, u, v: max_star(u, v))
+        pair = combine(("class", state, 0), scores[0], scores[1])
         if self.num_classes == 4:
-            return max_star(max_star(scores[0], scores[1]), max_star(scores[2], scores[3]))
-        return max_star(max_star(scores[0], scores[1]), scores[2])
+            return combine(("class", state, 2), pair, combine(("class", state, 1), scores[2], scores[3]))
+        return combine(("class", state, 2), pair, scores[2])
 
-    def differences(self, region, neighbour):
-        key = (region, neighbour)
-        if key in self.cache:
-            return self.cache[key]
+    def evaluate(self, region, neighbour, record=None):
+        """A - B per page. record, if given, collects (position, u - v) of every max*."""
+        def combine(position, u, v):
+            if record is not None:
+                record.append((position, u - v))
+            return max_star(u, v)
+
         prior = self.tables.prior[neighbour]
         rows = self.tables.metric[region]
         metrics = []
         for s in range(STATES):
             scores = [rows[s][c] + prior[c] for c in range(CLASSES)]
-            metrics.append(self.state_metric(scores))
+            metrics.append(self.state_metric(scores, combine, s))
         result = []
         for p in range(4):
-            a = tree8([metrics[s] for s in STATES_BIT0[p]])
-            b = tree8([metrics[s] for s in STATES_BIT1[p]])
+            a = tree([((s,), metrics[s]) for s in STATES_BIT0[p]], combine)
+            b = tree([((s,), metrics[s]) for s in STATES_BIT1[p]], combine)
             result.append(a - b)
-        self.cache[key] = result
         return result
+
+    def differences(self, region, neighbour):
+        key = (region, neighbour)
+        if key not in self.cache:
+            self.cache[key] = self.evaluate(region, neighbour)
+        return self.cache[key]
+
+    def operands(self, region, neighbour):
+        """Every max* of the class and state levels as (position, u - v)."""
+        record = []
+        self.evaluate(region, neighbour, record)
+        return record
 
     def lookup(self, cell):
         index, neighbour = cell_index(cell)
@@ -364,7 +383,7 @@ def find_last(words, index):
     raise ValueError("stream ends inside a dropped packet")
 
 
-def run_stream(words, tables=None, num_classes=4):
+def run_stream(words, tables=None, num_classes=NUM_CLASSES):
     """Apply a stream in order and return the expected port traffic."""
     tables = Tables() if tables is None else tables.copy()
     result = StreamResult()

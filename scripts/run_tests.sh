@@ -49,7 +49,7 @@ step latency bash tests/latency/run.sh
 step xprop bash tests/xprop/run.sh
 
 # Sign-off function checks
-step signoff_function signoff_step "$log_dir/signoff_function.txt" --only lock,design,bench,mutants
+step signoff_function signoff_step "$log_dir/signoff_function.txt" --only lock,design,bench,coverage,mutants --out build/signoff/function -j "$threads"
 
 # Flow through global placement, early checks and floorplan targets
 step flow_placed make flow-ci THREADS="$threads"

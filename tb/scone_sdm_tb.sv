@@ -1049,6 +1049,8 @@ module scone_sdm_tb;
     end
   endtask
 
+  int recopy_delay [2] = '{40, 120};
+
   // Reset after a completed update that waits for the segment before it
   task automatic single_reset_updates(int which, int config_case, int metric_case);
     int kinds [3] = '{TYPE_REGION, TYPE_PRIOR, TYPE_CONTROL};
@@ -1088,8 +1090,38 @@ module scone_sdm_tb;
     wait_core(20);
     note($sformatf("%s while a metric packet is copied", reset_name(which)));
     pulse_reset(which, reset_minimum);
+
+    // Cut the restarted copy again, so that the packet must still be on record after the first release
+    if (which == RESET_CORE) begin
+      foreach (recopy_delay[slot]) begin
+        wait_core(recopy_delay[slot]);
+        note($sformatf("core_rst_n %0d cycles into the restarted metric copy", recopy_delay[slot]));
+        pulse_reset(which, reset_minimum);
+      end
+    end
     push_packets(packet + 1, last);
     wait_delivered();
+  endtask
+
+  // Sweep a core reset across the end of a table update with the segment before it in flight. The
+  // update is sent again after the release, because whether it was completed or dropped depends on
+  // where its last word was, and the segment after it must then decode with the new table.
+  task automatic core_reset_at_update(int config_case);
+    int kinds [3] = '{TYPE_REGION, TYPE_PRIOR, TYPE_CONTROL};
+    int first = case_first_packet[config_case];
+
+    for (int step = 0; step < 12; step++) begin
+      int packet = find_update(config_case, kinds[step % 3], first);
+      real offset = (0.1 + 0.7 * step) * core_period;
+
+      push_packets(first, packet);
+      wait_real_word(packet_end[packet]);
+      #(offset);
+      note($sformatf("core_rst_n %0.1f ns after the last word of a %s update", offset, type_name(kinds[step % 3])));
+      pulse_reset(RESET_CORE, reset_minimum);
+      push_packets(packet, packet + 1);
+      wait_delivered();
+    end
   endtask
 
   task automatic run_single_reset(int which);
@@ -1117,6 +1149,7 @@ module scone_sdm_tb;
     void'(push_traffic_segments(2));
     wait_delivered();
     single_reset_updates(which, config_case, metric_case);
+    if (which == RESET_CORE) core_reset_at_update(config_case);
     finish_traffic();
     if (victims_sent != 12) fail("not every victim was sent");
   endtask

@@ -84,13 +84,14 @@ def test_state_metric():
 
 def test_cell_llr():
     # State 1 has code 0001, so it is on the bit-1 side of page 0 only.
-    # L[1] = 46 and every other L = 6, which gives A - B = -31 for page 0
-    # and +31 for pages 1 to 3.
+    # With three classes L[1] = 45 and every other L = 5, which gives
+    # A - B = -31 for page 0 and +31 for pages 1 to 3. Four classes add one
+    # to every L and give the same LLRs.
     cell = cell_code(hard=0b0001)
     assert sm.Demapper(flat_tables(0)).cell_llrs(cell) == [-15, 15, 15, 15]
     assert sm.Demapper(flat_tables(2)).cell_llrs(cell) == [-8, 7, 7, 7]
     assert sm.Demapper(flat_tables(3)).cell_llrs(cell) == [-4, 3, 3, 3]
-    assert sm.Demapper(flat_tables(2), 3).cell_llrs(cell) == [-8, 7, 7, 7]
+    assert sm.Demapper(flat_tables(2), 4).cell_llrs(cell) == [-8, 7, 7, 7]
 
     # page p at bits 5p+4:5p as 5-bit two's complement
     assert sm.Demapper(flat_tables(2)).cell_field(cell) == 0x18 | (7 << 5) | (7 << 10) | (7 << 15)
@@ -210,6 +211,18 @@ def test_table_order():
             assert first == [sm.scale_llr(d, 0) for d in differences]
             assert second == [sm.scale_llr(d, 3) for d in differences]
     assert result.beats[1023] >> 40 == 1 and result.beats[1022] >> 40 == 0
+
+
+def test_operands():
+    # count two class max* per state and seven per side of each page
+    demapper = sm.Demapper(flat_tables(0))
+    record = demapper.operands(7, 0)
+    assert len(record) == 2 * 16 + 8 * 7
+    assert record[:2] == [(("class", 0, 0), 0), (("class", 0, 2), 3)]
+    assert (("class", 1, 2), 3) in record
+    assert (("state", (0,), (3,)), 0) in record
+    assert (("state", (1,), (2,)), 40) in record
+    assert len(sm.Demapper(flat_tables(0), 4).operands(7, 0)) == 3 * 16 + 8 * 7
 
 
 def test_vectors_current():

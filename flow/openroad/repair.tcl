@@ -7,6 +7,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $signal_min_layer-$signal_max_layer
 estimate_parasitics -placement
 
+# Buffer every switching port
+# Sign-off wants a buffer at each port, and the port nets then stay short.
+log_step "buffering ports"
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 log_step "repairing slew, capacitance and fanout"
 repair_design
 

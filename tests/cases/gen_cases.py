@@ -27,8 +27,8 @@
 # Packet status: bits 3:0 the header type field, bit 4 dropped, bit 5 an
 # err_packet pulse is expected for it.
 #
-# All cases use NUM_CLASSES = 4, the default of the top. The extra file
-# workload_c3.llr.hex holds the workload beats for NUM_CLASSES = 3 and
+# All cases use NUM_CLASSES = 3, the default of the top. The extra file
+# workload_c4.llr.hex holds the workload beats for NUM_CLASSES = 4 and
 # pairs with workload.stream.hex and workload.info.hex.
 #
 # Usage: gen_cases.py [output directory], default the directory of this file.
@@ -120,17 +120,71 @@ def require_different(name, beats, other, minimum=0.5):
 
 # Cases
 
+FAR = 17
+
+
+def bucket(difference):
+    return max(-FAR, min(FAR, difference))
+
+
+def operand_cover(demapper, region, neighbour):
+    return {(position, bucket(d)) for position, d in demapper.operands(region, neighbour)}
+
+
+def candidate_rows(rng):
+    """Scores of one region: per state either one class well ahead or all classes close."""
+    spread = rng.choice([10, 20, 40, 80])
+    rows = []
+    for s in range(16):
+        top = 100 + rng.randint(0, spread)
+        if rng.random() < 0.5:
+            row = [top - 30 - rng.randint(0, 40) for c in range(3)]
+            row[rng.randrange(3)] = top
+        else:
+            row = [top - rng.randint(0, 24) for c in range(3)]
+        rows.append(row + [rng.randint(0, 255)])
+    return rows
+
+
+def maxstar_tables(rng, regions, candidates=1200):
+    """Prior and metric rows under which every max* meets every difference.
+
+    Each prior row offsets the classes differently, so one region row gives
+    other state differences under each neighbour state. Rows are picked in
+    repeated covering rounds, so that both lanes meet every difference.
+    """
+    prior = [[40 + rng.randint(0, 24) for c in range(3)] + [rng.randint(0, 255)] for n in range(16)]
+    prior[15] = [255] * 4
+
+    # score every candidate under all sixteen prior rows
+    tables = sm.Tables()
+    tables.region = [0] * 256
+    tables.prior = prior
+    tables.metric = [candidate_rows(rng) for k in range(candidates)]
+    tables.shift = 0
+    demapper = sm.Demapper(tables)
+    cover = [set().union(*(operand_cover(demapper, k, n) for n in range(16))) for k in range(candidates)]
+    universe = set().union(*cover)
+
+    # pick rows in covering rounds
+    chosen = []
+    left = set(universe)
+    while len(chosen) < regions:
+        if not left:
+            left = set(universe)
+        best = max((k for k in range(candidates) if k not in chosen), key=lambda k: len(cover[k] & left))
+        chosen.append(best)
+        left -= cover[best]
+    return prior, [tables.metric[k] for k in chosen]
+
+
 def workload():
     case = Case("workload", 1)
     rng = case.rng
 
     # extreme rows keep the top of the score range in use
-    metric = sm.random_metric(rng)
-    metric[0] = [[255] * 4 for s in range(16)]
-    metric[1] = [[0] * 4 for s in range(16)]
-    metric[2][5] = [255] * 4
-    prior = sm.random_prior(rng)
-    prior[15] = [255] * 4
+    prior, rows = maxstar_tables(rng, 62)
+    metric = [[[255] * 4 for s in range(16)], [[0] * 4 for s in range(16)]] + rows
     case.load_tables(prior=prior, metric=metric, shift=1)
 
     for k in range(8):
@@ -367,16 +421,18 @@ def write_case(case, directory):
 
 
 def check_workload(case, result):
-    """Require full region, neighbour and LLR coverage."""
+    """Require full region, neighbour, LLR and max* difference coverage."""
     regions = set()
     neighbours = set()
+    combinations = [set(), set()]
     for start, first_beat, tables in result.segments:
         demapper = sm.Demapper(tables)
         cells = sm.segment_cells([data for data, last in case.words[start + 1:start + 513]])
-        for cell in cells:
+        for index, cell in enumerate(cells):
             region, neighbour = demapper.lookup(cell)
             regions.add(region)
             neighbours.add(neighbour)
+            combinations[index % 2].add((region, neighbour))
     values = set()
     for beat in result.beats:
         values.update(sm.beat_llrs(beat))
@@ -385,9 +441,21 @@ def check_workload(case, result):
                          % (len(regions), len(neighbours), len(values)))
     print("workload   coverage: 64 regions, 16 neighbour states, LLRs -15 to 15")
 
+    # every max* of each lane meets every difference from -FAR to FAR
+    demapper = sm.Demapper(result.segments[0][2])
+    positions = {position for position, d in demapper.operands(0, 0)}
+    wanted = {(position, d) for position in positions for d in range(-FAR, FAR + 1)}
+    for lane in range(2):
+        seen = set().union(*(operand_cover(demapper, r, n) for r, n in combinations[lane]))
+        missing = sorted(wanted - seen)
+        if missing:
+            raise SystemExit("workload max* coverage, lane %d: %d of %d operator differences missing, first %s"
+                             % (lane, len(missing), len(wanted), missing[0]))
+    print("workload   max* coverage: %d operators, differences -%d to %d in both lanes" % (len(positions), FAR, FAR))
+
 
 def generate(directory):
-    # write the NUM_CLASSES = 4 cases
+    # write the cases for the default NUM_CLASSES
     for build in (workload, complement, config, metric, malformed, reset):
         case = build()
         result = write_case(case, directory)
@@ -395,10 +463,10 @@ def generate(directory):
             check_workload(case, result)
             work = case
 
-    # add the three-class workload beats
-    result = sm.run_stream(work.words, num_classes=3)
-    write_hex(os.path.join(directory, "workload_c3.llr.hex"), result.beats, 11)
-    print("workload_c3 beats %d" % len(result.beats))
+    # add the four-class workload beats
+    result = sm.run_stream(work.words, num_classes=4)
+    write_hex(os.path.join(directory, "workload_c4.llr.hex"), result.beats, 11)
+    print("workload_c4 beats %d" % len(result.beats))
 
 
 def check():

@@ -19,7 +19,7 @@ PAIRS = 32
 
 def main():
     path = sys.argv[1]
-    num_classes = int(sys.argv[2]) if len(sys.argv) > 2 else 4
+    num_classes = int(sys.argv[2]) if len(sys.argv) > 2 else sm.NUM_CLASSES
     rng = random.Random(21)
 
     # draw the tables

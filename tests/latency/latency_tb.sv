@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module scone_latency_tb #(
-  parameter int NUM_CLASSES = 4
+  parameter int NUM_CLASSES = 3
 );
 
   localparam int PAIRS = 32;

@@ -5,7 +5,7 @@ set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$repo/build/model/latency}
-classes=${NUM_CLASSES:-4}
+classes=${NUM_CLASSES:-3}
 rtl=${RTL_DIR:-$repo/rtl}
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

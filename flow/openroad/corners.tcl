@@ -1,0 +1,111 @@
+# Corner set-up after placement
+
+# Setup is repaired on SS_aged and hold on the fresh SS and FF views, so the
+# stages from the clock tree on load all three. SS_aged comes first because
+# the tree builder and the estimates take the first corner.
+set timing_corners {SS_aged SS FF}
+set hold_corners {SS FF}
+
+# Clock trunk and leaf layers
+set clock_trunk_min_layer M6
+set clock_trunk_max_layer M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew_limit 45.0
+
+# Macro input hold, which the macros' own views already ask for, plus a margin
+set hold_margin 10
+
+proc read_corner_views {} {
+    global tech_dir timing_corners
+    set views $tech_dir/libs.tcl
+    if {![file exists $views]} {
+        error "missing $views: run make tech first"
+    }
+    source $views
+
+    log_step "reading LEF"
+    read_lef $tech_lef
+    foreach lef $tech_cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $tech_macro_lefs {
+        read_lef $lef
+    }
+
+    define_corners {*}$timing_corners
+    suppress_message STA 1212
+    foreach corner $timing_corners {
+        log_step "reading $corner Liberty"
+        foreach lib $tech_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+        foreach lib $tech_macro_libs {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Read a database with all corners. Once the tree is built, the SDC is read
+# with ::clock_tree_built set, so the port budgets follow the mean clock arrival.
+proc load_corner_stage {odb tree_built} {
+    global pnr_dir threads platform_dir
+    set_thread_count $threads
+    read_corner_views
+    log_step "reading $odb"
+    read_db $pnr_dir/$odb
+    set ::clock_tree_built $tree_built
+    read_flow_sdc
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform_dir/setRC.tcl
+}
+
+proc set_clock_layers {} {
+    global signal_min_layer signal_max_layer clock_trunk_min_layer clock_trunk_max_layer
+    # Only nets that clock no register take the -clock range, so this keeps
+    # the trunks on M6 and M7 and leaves the leaf nets on the signal layers.
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer \
+        -clock $clock_trunk_min_layer-$clock_trunk_max_layer
+    set_wire_rc -clock -layers [list $clock_trunk_min_layer $clock_trunk_max_layer]
+}
+
+# Write slack, skew and insertion delay for every corner into the open report
+proc report_corners {} {
+    global timing_corners
+    foreach corner $timing_corners {
+        set scene [sta::find_scene $corner]
+        set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set hold_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+        puts [format "%-8s setup WNS %8.1f TNS %10.1f   hold WNS %8.1f TNS %10.1f ps" \
+            $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
+    foreach corner $timing_corners {
+        puts "clock latency at $corner"
+        report_clock_latency -scenes $corner -digits 1
+        report_clock_skew -setup -scenes $corner -digits 1
+    }
+}
+
+proc report_slvt_share {} {
+    global slvt_share_limit
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {double($slvt) / $cells}]
+    puts [format "SLVT share       %.1f%% of %d instances, limit %.0f%%" \
+        [expr {100.0 * $share}] $cells [expr {100.0 * $slvt_share_limit}]]
+    return $share
+}

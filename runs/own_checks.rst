@@ -1,0 +1,69 @@
+Own checks on bad inputs
+========================
+
+Every check that the project writes was run once on an input made to fail
+it, to show that it can fail. The bad inputs were scratch copies in the build
+folder and are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - check
+     - bad input
+     - result
+   * - model self-test (``tests/test_model.py``)
+     - a model copy whose max* correction for a difference of 0 returns 2
+     - 4 tests failed, exit 1
+   * - vector check (``gen_cases.py --check``)
+     - one line of ``config.llr.hex`` changed
+     - stale vectors, exit 1
+   * - lane unit test
+     - an RTL copy with the same wrong correction
+     - 1,361 mismatches, exit 1
+   * - front unit test
+     - RTL copies with an early table apply, no stream-side drop after a core
+       reset, and a region header that does not wait
+     - each failed with its own message; three hazards that need
+       metastability or a window near 1 ns were not reached by simulation
+   * - mid unit test
+     - a corrupted region table, and six altered RTL copies (swapped lane
+       cells, no wait for the pipeline, wrong shift-bank select, wrong metric
+       phase, 17 credits, broken head refill)
+     - every one failed; the last one hung, which led to the cycle limit and
+       time-out the test now has
+   * - latency test
+     - a limit of 10 cycles
+     - FAIL, exit 1
+   * - four-state test
+     - the RTL before the output head's last flag had a reset
+     - ``llr_last`` unknown on 2,921 edges, FAIL
+   * - top-level testbench
+     - faults in a behavioural stand-in of the block (ready not forced low
+       in reset, late ready, data changing while stalled, one wrong LLR bit,
+       no discard after a core reset, idle cycles between segments, a long
+       metric gap, a hung output, short or inconsistent vector files)
+     - each run failed with the matching message
+   * - technology set-up
+     - a corrupted kit copy (non-numeric table value, truncated file, unknown
+       unit)
+     - exit 1 with the fault named
+   * - flow: constraint matching nothing
+     - an SDC naming a missing FIFO register
+     - floorplan stage stopped on STA-0349
+   * - flow: unconstrained endpoint
+     - an SDC without the ``err_packet`` output delay
+     - "There is 1 unconstrained endpoint", exit 1
+   * - flow: illegal macro
+     - ``u_lb2.u_mem`` moved by 10 nm
+     - pdn stage stopped, "off the site and row grid"
+   * - flow: unconnected supply
+     - a grid without the macro grid, and a restricted VSS connection
+     - PSM-0069, and 20,191 open pins reported
+   * - floorplan and scan check
+     - a line buffer turned to R0 with ``llr_valid`` on the west edge, and a
+       chain cut at one scan input
+     - 4 FAIL items, and "chain 2 forks or breaks after 635 flops"
+   * - lone max* trial
+     - a 600 ps clock
+     - -38.7 ps, exit 1

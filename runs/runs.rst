@@ -1,0 +1,54 @@
+SCONE-SDM runs
+==============
+
+Each row is one run of the flow on the full design. Slack is at SS_aged with
+ideal clocks, 30 ps of uncertainty and 5% derate, read by the flow's repair
+SDC, in which ``scan_en`` and ``test_mode`` are free. Hold, overflow and DRC
+are not measured before the clock tree and routing. Instances are placed
+standard cells and macros without taps. The record of each run is in the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 8 7 8 6 10 13 12
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - instances
+     - die (um), utilization
+     - record
+   * - max* alone
+     - placement
+     - +273.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,591
+     - trial block
+     - ``maxstar_trial.rst``
+   * - classes-4
+     - timing repair after placement
+     - +5.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 83,180
+     - 241.11 x 161.46, 54.7%
+     - ``classes_trial.rst``
+   * - classes-3
+     - timing repair after placement
+     - +12.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 72,511
+     - 233.01 x 156.06, 54.8%
+     - ``classes_trial.rst``
