@@ -42,7 +42,7 @@ step model_selftest python3 tests/test_model.py
 step vectors_rebuilt python3 tests/cases/gen_cases.py --check
 
 # Unit tests
-step unit_lane bash tests/unit/lane/run.sh
+step unit_lane python3 tests/unit/lane/run_lane_test.py
 step unit_front bash tests/unit/front/run.sh
 step unit_mid bash tests/unit/mid/run.sh
 step latency bash tests/latency/run.sh

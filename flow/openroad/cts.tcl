@@ -44,8 +44,11 @@ proc ungated_leaf_nets {root_net} {
                 continue
             }
             if {[string match BUF* $name]} {
-                set output [[$iterm getInst] findITerm Y]
-                lappend pending [$output getNet]
+                # Skip the tree builder's dummy loads, whose outputs are left open
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $name]} {
                 set clocks_registers 1
             }
