@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. A second reading of the plan found five more cases
 (rows 9 to 13). Every row names the test or run that covers it and whether that
 test has run. The run names are those of the testbench (``+test=...``) and of
-the run records in ``runs/``.
+the run records in ``runs/`` (run ``function`` is in
+``runs/function_run.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ the run records in ``runs/``.
      - Own replace-on-write models of both macros are used in every
        simulation, and the kit's models are in no file list.
      - ``+test=stalls`` (three or more segments, the third the complement of
-       the first in the same buffer pair)
+       the first in the same buffer pair), passed in run ``function``
    * - 2
      - Handshakes take a transfer after a reset asserts, and a core reset
        shorter than a ``buf_clk`` period can be missed, so stale words are
@@ -34,7 +35,8 @@ the run records in ``runs/``.
        other has acted. ``s_axis_tready`` and ``llr_valid`` are gated by the
        reset levels.
      - ``+test=reset_phase`` (each reset at every phase, ``s_axis_tvalid``
-       high, no transfer in reset, a 0.7 ns core reset)
+       high, no transfer in reset, a 0.7 ns core reset), passed in run
+       ``function``
    * - 3
      - A configuration packet blocks the next segment until the pipeline
        drains, so frequent updates cost throughput.
@@ -42,15 +44,17 @@ the run records in ``runs/``.
      - Shadows for the region table, prior table and control word. The
        metric table is staged in a segment buffer and its gap is stated in
        the interface.
-     - ``+test=config`` (no output gap), ``+test=metric`` (gap measured)
+     - ``+test=config`` (no output gap), ``+test=metric`` (792 cycles against
+       900), passed in run ``function``
    * - 4
      - One max* per cycle is not assured on aged views, and a miss costs five
        cycles of latency.
      - high
      - max* built for one cycle, LVT base library, separate decode and
        lookup stages, stage 11 writing into the FIFO head.
-     - lone max* trial (``runs/maxstar_trial.rst``), placed timing of the
-       block, latency test (``tests/latency``)
+     - lone max* trial (+273 ps, ``runs/maxstar_trial.rst``), placed timing of
+       the block (+12.7 ps, run classes-3), latency test (11 cycles,
+       ``tests/latency``)
    * - 5
      - In shift mode OpenSTA passes no edge through a clock gate whose test
        enable is held at 1, so the flow leaves scan hold unrepaired.
@@ -65,7 +69,8 @@ the run records in ``runs/``.
      - The stream side tracks packet boundaries and discards the rest of the
        packet in progress after a core reset.
      - ``+test=core_reset`` (resets at the header, first, middle and last
-       word of a segment and a configuration packet)
+       word of a segment and a configuration packet), passed in run
+       ``function``
    * - 7
      - Under the functional catch-all budget the scan ports would be timed
        at 1 GHz against chain ends anywhere on the die.
@@ -80,7 +85,8 @@ the run records in ``runs/``.
      - Instances are counted without taps, and ``NUM_CLASSES`` is chosen
        from the first synthesis and placement.
      - trial synthesis and placement for ``NUM_CLASSES`` 3 and 4
-       (``runs/``)
+       (``runs/classes_trial.rst``): 72,511 and 83,180 placed instances, 3
+       chosen
    * - 9
      - Two updates of one table with no segment between them hang the
        stream, because the first waits for a segment that is queued behind
@@ -89,28 +95,30 @@ the run records in ``runs/``.
      - A shadow is copied as soon as the segments received before it have
        been looked up, without waiting for a later segment.
      - ``+test=config`` (two region packets in a row, and region, dropped
-       segment, region)
+       segment, region), passed in run ``function``
    * - 10
      - A table update overtakes a segment that is already loaded, and
        whether it does depends on backpressure.
      - high
      - Each update records the number of segments before it and is applied
        only after their last pairs have been looked up.
-     - ``+test=config``, ``+test=stalls``
+     - ``+test=config``, ``+test=stalls``, passed in run ``function``
    * - 11
      - A new scale shift reaches the last cells of the previous segment,
        which are still between stages 2 and 10.
      - high
      - The shift is read at stage 2 with the tables and carried with each
        pair to stage 11.
-     - ``+test=config`` (shift change between back-to-back segments)
+     - ``+test=config`` (shift change between back-to-back segments), passed
+       in run ``function``
    * - 12
      - A metric update cut short by a fault or a reset leaves a table that is
        partly new.
      - high
      - The packet is staged in a free segment buffer and copied only when
        complete. A record of it survives a core reset and restarts the copy.
-     - ``+test=metric`` (cut-short packet), ``+test=core_reset``
+     - ``+test=metric`` (cut-short packet), ``+test=core_reset`` (resets
+       during a metric copy), passed in run ``function``
    * - 13
      - A core reset gates ``s_axis_tready`` asynchronously, so the read
        buffer and the packet tracker can disagree on a transfer. The stream
@@ -119,6 +127,7 @@ the run records in ``runs/``.
      - Each reset reaches the other domain through a synchronizer in both
        assertion and release, and ``s_axis_tready`` falls on a ``buf_clk``
        edge for a core reset.
-     - ``+test=reset_phase``, ``+test=both_reset``
+     - ``+test=reset_phase``, ``+test=both_reset``, passed in run
+       ``function``
 
 No requirement was eased.

@@ -25,10 +25,13 @@ not frozen.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, `signoff --only bench` |
+| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, run function |
+| bench runs on the RTL | 12 of 12 pass | run function |
+| coverage, 90% of lines and branches | 97.3% and 99.2% | run function |
+| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | run function |
 | latency from stage 0 to the LLR port, at most 12 cycles | 11 | `tests/latency` |
-| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config` |
-| metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric` |
+| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
+| metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
 | one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
 | placed setup within 5% of the period on SS_aged (trial netlist) | +12.7 ps, ideal clocks | classes-3 |
 | planned size about 48,000 instances | 72,511 with `NUM_CLASSES` = 3 (83,180 with 4) | classes-3, classes-4 |
@@ -51,6 +54,12 @@ What is closed and what is open:
   every corner, the scan shift simulation, RTL freeze and the outline fixed at
   freeze. `doc/design_review.rst` lists each review finding with its test and
   status.
+- Listed weaknesses: one mutant survives in the packet decoder (the reset
+  value of a table's recorded segment count), judged unreachable in
+  functional mode by reasoning only (`runs/function_run.rst`). The front unit
+  test does not reach three reset hazards that need metastability or a window
+  near 1 ns; they were covered by reasoning. The planned size of about 48,000
+  instances is exceeded by half (`runs/classes_trial.rst`).
 
 ## Layout of the repository
 
