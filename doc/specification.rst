@@ -132,7 +132,7 @@ A cell therefore reaches the port 11 cycles after stage 0 against the limit of
 12. The five max* stages use one circuit, so it is built for one cycle on the
 aged slow corner: both differences are formed in parallel, the correction
 comes from the low four bits of the difference and a flag for a difference of
-16 or more, the three incremented maxima are formed beside the compare, and
+16 or more, each input plus its correction is formed beside the compare, and
 the final select comes last. The results of the lone trial of one max* level
 are in the run record of that trial.
 
@@ -247,9 +247,10 @@ The die is a rectangle 1.5 times as wide as it is high, sized so that the
 standard cells after scan substitution, the tap cells and the macros fill 52%
 of the core. The floorplan script derives it from the synthesized netlist, so
 the outline follows the design until RTL freeze, when it is fixed. With
-``NUM_CLASSES`` = 3 the first synthesis gave 8,334 um2 of cells, 880 um2 of
-scan growth for 12,072 flip-flops, about 6,800 taps and 9,033 um2 of macros,
-which gives a core of 230.85 x 153.90 um inside a 1.08 um margin.
+``NUM_CLASSES`` = 3 the synthesis gave 7,346 um2 of cells, 880 um2 of scan
+growth for 12,072 flip-flops, about 6,100 taps and 9,033 um2 of macros, which
+gives a core of 224.37 x 149.58 um inside a 1.08 um margin (run
+classes-3-area).
 
 Data moves from west to east::
 

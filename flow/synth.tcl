@@ -69,9 +69,10 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
 # Map logic
-# The script maps five times over with fresh structural choices. On the whole
-# block it left about 100 ps more setup slack than the default script, for
-# about 20% more cells and 7% more area. The target keeps 150 ps of the 1000 ps
+# ABC's own script maps for the target and then recovers area. On the placed
+# block it left 62 ps of register-to-register slack with 59,584 instances,
+# against 161 ps with 72,511 for a delay-only script that maps five times over,
+# so the size nearer the plan is taken. The target keeps 150 ps of the 1000 ps
 # core_clk period for uncertainty, the 5% late derate and placement wires.
 set abc_target_ps 850
 set constraints $out_dir/abc.constr
@@ -80,13 +81,8 @@ set stream [open $constraints w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $stream "set_load 3.898"
 close $stream
-set abc_script "+&get -n;&st;&dch;&nf {D};"
-for {set pass 0} {$pass < 5} {incr pass} {
-    append abc_script "&st;&syn2;&if -g -K 6;&synch2;&nf {D};"
-}
-append abc_script "&put;buffer -c;topo;stime -c;upsize -c {D};dnsize -c {D}"
 setundef -zero
-abc -liberty $abc_lib -constr $constraints -D $abc_target_ps -script $abc_script
+abc -liberty $abc_lib -constr $constraints -D $abc_target_ps
 opt_clean -purge
 
 # Finish the netlist

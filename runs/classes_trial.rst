@@ -72,6 +72,47 @@ Eight of the 23 cells on this path are placement buffers. Placed timing is
 within the 5% of the period that the trial netlist must reach (worst slack
 no worse than -50 ps), with ideal clocks.
 
+Mapping script
+--------------
+
+The size above comes mostly from the delay-only ABC script, so the chosen
+configuration was run once more with ABC's own script for the same 850 ps
+target, which maps for delay and then recovers area (run classes-3-area, from
+a scratch copy of the synthesis script that differed in that line alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - delay-only script (classes-3)
+     - ABC's own script (classes-3-area)
+   * - synthesized cells
+     - 62,676
+     - 51,114
+   * - buffers and inverters after synthesis
+     - about 4,000 and 9,600
+     - 2,744 and 6,497
+   * - die
+     - 233.01 x 156.06 um
+     - 226.53 x 151.74 um
+   * - instances after repair
+     - 72,511
+     - 59,584
+   * - worst setup slack after repair
+     - +12.7 ps
+     - +3.8 ps
+   * - worst register-to-register slack after repair
+     - +161.3 ps
+     - +62.1 ps
+
+The worst register-to-register path of classes-3-area runs from a stage-6
+class register to a stage-7 state metric of lane 0, with 62 ps to spare
+before the clock tree. That margin is expected to carry the tree's skew and
+the routed wires, and the block lands 13,000 instances nearer the plan, so
+the synthesis script now uses ABC's own script. Its worst setup slack is
+again the chain end behind ``scan_out[1]`` under the repair SDC. After repair
+four pins remain 0.31 ps over the 70 ps slew limit.
+
 Not run in this trial: the clock tree, hold repair, routing, and sign-off
 timing in the ``func`` and ``shift`` modes. The slew report after repair still
 lists ``s_axis_tready`` at 91.8 ps against 70 ps, and two pins 1.7 ps over.

@@ -104,6 +104,10 @@ the 28,000 cells planned for the two lanes. The max*
 levels hold most of these cells (about 210 each, buffers included, with the
 delay-oriented script).
 
+The flow's synthesis script was later changed to ABC's own script for the
+whole block (see the record of the ``NUM_CLASSES`` trial), so the trial now
+gives the first row of the table above.
+
 Not checked
 -----------
 

@@ -52,3 +52,13 @@ named in the last column.
      - 72,511
      - 233.01 x 156.06, 54.8%
      - ``classes_trial.rst``
+   * - classes-3-area
+     - timing repair after placement
+     - +3.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,584
+     - 226.53 x 151.74, 54.6%
+     - ``classes_trial.rst``

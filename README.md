@@ -10,7 +10,7 @@ one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 
 ![Placed layout, NUM_CLASSES = 3: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_place.png)
 
-The layout above is the placed and repaired database of run classes-3
+The layout above is the placed and repaired database of run classes-3-area
 (`runs/classes_trial.rst`). Flip-flops are coloured by unit (ingest purple,
 packet decoder red, decode green, transpose orange, lane 0 blue, lane 1 teal,
 output yellow); logic cells lost their unit names in flat synthesis and are
@@ -33,12 +33,12 @@ not frozen.
 | no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
 | metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
 | one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
-| placed setup within 5% of the period on SS_aged (trial netlist) | +12.7 ps, ideal clocks | classes-3 |
-| planned size about 48,000 instances | 72,511 with `NUM_CLASSES` = 3 (83,180 with 4) | classes-3, classes-4 |
-| die 1.5:1 at 52% starting utilization | 233.01 x 156.06 um, 51.9% at the floorplan | classes-3 |
-| SLVT at most 28% of instances | 0.1% | classes-3 |
+| placed setup within 5% of the period on SS_aged (trial netlist) | +3.8 ps (+62.1 ps register to register), ideal clocks | classes-3-area |
+| planned size about 48,000 instances | 59,584 with `NUM_CLASSES` = 3 (83,180 with 4 and a delay-only mapping) | classes-3-area, classes-4 |
+| die 1.5:1 at 52% starting utilization | 226.53 x 151.74 um, 52.0% at the floorplan | classes-3-area |
+| SLVT at most 28% of instances | 0.1% | classes-3-area |
 | setup on aged views, hold on fresh views, both modes | not run | |
-| slew 70 ps data, 45 ps clock | not met at placement (`s_axis_tready` 91.8 ps) | classes-3 |
+| slew 70 ps data, 45 ps clock | not met at placement (four pins at 70.31 ps) | classes-3-area |
 | clock trunks on M6 and M7 only | not run | |
 | static IR drop 2% per rail | not run | |
 | signals on M1 to M7, M8 and M9 for power | set in the flow, not checked on a routed database | |
@@ -59,7 +59,7 @@ What is closed and what is open:
   functional mode by reasoning only (`runs/function_run.rst`). The front unit
   test does not reach three reset hazards that need metastability or a window
   near 1 ns; they were covered by reasoning. The planned size of about 48,000
-  instances is exceeded by half (`runs/classes_trial.rst`).
+  instances is exceeded by a quarter (`runs/classes_trial.rst`).
 
 ## Layout of the repository
 
