@@ -70,7 +70,7 @@ opt
 
 # Map logic
 # ABC's own script maps for the target and then recovers area. On the placed
-# block it left 62 ps of register-to-register slack with 59,584 instances,
+# block (run classes-3-area) it left 62 ps of register-to-register slack with 59,584 instances,
 # against 161 ps with 72,511 for a delay-only script that maps five times over,
 # so the size nearer the plan is taken. The target keeps 150 ps of the 1000 ps
 # core_clk period for uncertainty, the 5% late derate and placement wires.
