@@ -53,6 +53,7 @@ step signoff_function signoff_step "$log_dir/signoff_function.txt" --only lock,d
 
 # Flow through global placement, early checks and floorplan targets
 step flow_placed make flow-ci THREADS="$threads"
+step scan_shift bash tests/scan/run.sh build/pnr/3_place.odb
 
 echo
 if [ "${#missed[@]}" -gt 0 ]; then
