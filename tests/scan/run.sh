@@ -87,7 +87,7 @@ yosys -q -l "$build/cells.log" -p "$commands write_verilog -noattr $cells" >/dev
 
 # Stop on a master without a model
 missing=$(comm -23 \
-  <(grep -oE '^ [A-Za-z][A-Za-z0-9_]* ' "$netlist" | tr -d ' ' | grep -vxE 'input|output|inout|wire' | sort -u) \
+  <(grep -oE '^ [A-Za-z][A-Za-z0-9_]* ' "$netlist" | tr -d ' ' | grep -vxE 'input|output|inout|wire|assign' | sort -u) \
   <(cat "$cells" "${models[@]}" | sed -nE 's/^ *module +([A-Za-z0-9_]+).*/\1/p' | sort -u))
 [ -z "$missing" ] || fail "no model for $(echo $missing)"
 
