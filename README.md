@@ -51,8 +51,9 @@ What is closed and what is open:
   coverage on the RTL, the latency and four-state tests, and the flow through
   placement and repair with its own floorplan and scan check.
 - Open: clock tree, routing, GDS, the whole sign-off run in both modes at
-  every corner, the scan shift simulation, RTL freeze and the outline fixed at
-  freeze. `doc/design_review.rst` lists each review finding with its test and
+  every corner, RTL freeze and the outline fixed at freeze. The scan shift
+  simulation (`tests/scan`) passes on the placed database, not yet on a final
+  one. `doc/design_review.rst` lists each review finding with its test and
   status.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count), judged unreachable in
@@ -104,5 +105,6 @@ The test command is
 It runs the model self-test, the vector check, the unit, latency and
 four-state tests, `signoff run signoff/scone_sdm.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with the
-floorplan check, and `signoff run --early` on the placed database, and ends
-with a line `N passed, N failed`. CI runs it through `.ci/run`.
+floorplan check, `signoff run --early` on the placed database, and the scan
+shift simulation through all eight chains of the placed database, and ends
+with a line `N passed, N failed`. It takes about 40 minutes on 8 threads. CI runs it through `.ci/run`.
