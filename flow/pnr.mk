@@ -73,3 +73,39 @@ picture: $(PNR_DIR)/layout.png
 
 $(PNR_DIR)/layout.png: $(PNR_DIR)/3_repair.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PNR_DIR)/3_repair.def --out $@
+
+# Clock tree, routing and final views
+LATE_SCRIPTS := $(PNR_SCRIPTS)/corners.tcl $(TECH_DIR)/libs.tcl
+$(eval $(call pnr_stamp,cts,$(PNR_SDC) $(LATE_SCRIPTS),))
+$(eval $(call pnr_stamp,grt,$(PNR_SDC) $(LATE_SCRIPTS),))
+$(eval $(call pnr_stamp,route,$(PNR_SDC) $(LATE_SCRIPTS),))
+$(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS) scripts/stream_gds.py,))
+
+.PHONY: cts grt route final check-clock-layers
+
+cts: $(PNR_DIR)/4_cts.odb
+grt: $(PNR_DIR)/5_grt.odb
+route: $(PNR_DIR)/6_route.odb
+final: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/.cts.sha256 $(PNR_DIR)/3_repair.odb
+	$(call pnr_run,cts)
+
+$(PNR_DIR)/5_grt.odb: $(PNR_DIR)/.grt.sha256 $(PNR_DIR)/4_cts.odb
+	$(call pnr_run,grt)
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/.route.sha256 $(PNR_DIR)/5_grt.odb
+	$(call pnr_run,route)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_route.odb
+	$(call pnr_run,fill)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py
+	@echo "== gds: scripts/stream_gds.py"
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(PNR_DIR)/final.def --out $@
+
+# Own clock trunk layer check, on the routed database or else on the guides
+CLOCK_LAYER_DB ?= $(PNR_DIR)/6_route.odb
+check-clock-layers:
+	@echo "== check: scripts/check_clock_layers.tcl on $(CLOCK_LAYER_DB)"
+	CHECK_CLOCK_DB=$(CLOCK_LAYER_DB) openroad -no_init -exit scripts/check_clock_layers.tcl 2>&1 | tee $(PNR_DIR)/logs/check_clock_layers.log | grep -E '^(PASS|FAIL|reading|clock network|checked)|Error'

@@ -4,7 +4,9 @@ SCONE-SDM runs
 Each row is one run of the flow on the full design. Slack is at SS_aged with
 ideal clocks, 30 ps of uncertainty and 5% derate, read by the flow's repair
 SDC, in which ``scan_en`` and ``test_mode`` are free. Hold, overflow and DRC
-are not measured before the clock tree and routing. Instances are placed
+are not measured before the clock tree and routing. From the clock tree on,
+clocks are propagated, hold is read on the fresh SS and FF views, and slack
+is read with the SDC again after the tree. Instances are placed
 standard cells and macros without taps. The record of each run is in the file
 named in the last column.
 
@@ -62,3 +64,13 @@ named in the last column.
      - 59,584
      - 226.53 x 151.74, 54.6%
      - ``classes_trial.rst``
+   * - cts-1 (from classes-3)
+     - global route
+     - -87.3
+     - -1,664.4
+     - -0.6 (FF)
+     - 0
+     - not run
+     - 85,736
+     - 233.01 x 156.06
+     - ``cts_trial.rst``

@@ -4,7 +4,6 @@
 # stages from the clock tree on load all three. SS_aged comes first because
 # the tree builder and the estimates take the first corner.
 set timing_corners {SS_aged SS FF}
-set hold_corners {SS FF}
 
 # Clock trunk and leaf layers
 set clock_trunk_min_layer M6
@@ -12,8 +11,9 @@ set clock_trunk_max_layer M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_slew_limit 45.0
+set data_slew_limit 70.0
 
-# Macro input hold, which the macros' own views already ask for, plus a margin
+# Hold repair margin after the tree
 set hold_margin 10
 
 proc read_corner_views {} {
@@ -108,4 +108,33 @@ proc report_slvt_share {} {
     puts [format "SLVT share       %.1f%% of %d instances, limit %.0f%%" \
         [expr {100.0 * $share}] $cells [expr {100.0 * $slvt_share_limit}]]
     return $share
+}
+
+# Count clock pins over the clock slew limit
+# OpenROAD reports the SDC's clock-path limit as the data limit, so the count
+# is taken from a report at the clock limit, kept to clock pins and the
+# inputs of clock buffers. The result is returned as a line, because the
+# report cannot be captured inside an open report file.
+proc clock_slew_summary {} {
+    global clock_slew_limit data_slew_limit
+    set_max_transition $clock_slew_limit [current_design]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set_max_transition $data_slew_limit [current_design]
+    set count 0
+    set worst 0.0
+    set worst_pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+            if {[regexp {/(CLK|clk)$} $pin] || [regexp {^(clkbuf|clkload|delaybuf|sram_clkbuf)} $pin] || $pin in {core_clk buf_clk}} {
+                incr count
+                if {$slew > $worst} {
+                    set worst $slew
+                    set worst_pin $pin
+                }
+            }
+        }
+    }
+    return [format "clock slew       %d clock pins over %.0f ps, worst %.1f ps at %s" $count $clock_slew_limit $worst $worst_pin]
 }

@@ -1,0 +1,39 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+load_corner_stage 5_grt.odb 1
+set_clock_layers
+if {![grt::have_routes]} {
+    error "5_grt.odb holds no global routes"
+}
+
+set drc_report $pnr_dir/6_route_drc.rpt
+log_step "detailed route"
+detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+    -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+save_stage 6_route
+
+# Count the markers that the router left
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    foreach line [split [read $stream] \n] {
+        if {[string match violation* [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $stream
+}
+
+# Extract after saving, because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report $pnr_dir/6_route.rpt
+log_step "writing $report"
+utl::teeFileBegin $report
+puts "router violations $violations"
+report_corners
+utl::teeFileEnd
