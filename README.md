@@ -19,9 +19,11 @@ not drawn.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench and the flow through
-placement and timing repair are complete at full size. The clock tree,
-routing, GDS and the whole sign-off run have not been run yet, and the RTL is
-not frozen.
+placement and timing repair are complete at full size. A first clock tree and
+global route (run cts-1, `runs/cts_trial.rst`) reached 0 overflow but misses
+setup by 87 ps at SS_aged, the 45 ps clock slew limit and the clock trunk
+layer rule. Detailed routing, GDS and the whole sign-off run have not been
+run yet, and the RTL is not frozen.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -37,9 +39,9 @@ not frozen.
 | planned size about 48,000 instances | 59,584 with `NUM_CLASSES` = 3 (83,180 with 4 and a delay-only mapping) | classes-3-area, classes-4 |
 | die 1.5:1 at 52% starting utilization | 226.53 x 151.74 um, 52.0% at the floorplan | classes-3-area |
 | SLVT at most 28% of instances | 0.1% | classes-3-area |
-| setup on aged views, hold on fresh views, both modes | not run | |
+| setup on aged views, hold on fresh views, both modes | not met at global route: setup -87.3 ps SS_aged, hold -0.6 ps FF (func repair SDC only) | cts-1 |
 | slew 70 ps data, 45 ps clock | not met at placement (four pins at 70.31 ps) | classes-3-area |
-| clock trunks on M6 and M7 only | not run | |
+| clock trunks on M6 and M7 only | not met at global route (41 of 461 trunk nets partly on M4 and M5) | cts-1 |
 | static IR drop 2% per rail | not run | |
 | signals on M1 to M7, M8 and M9 for power | set in the flow, not checked on a routed database | |
 
