@@ -67,3 +67,10 @@ folder and are not kept in the repository.
    * - lone max* trial
      - a 600 ps clock
      - -38.7 ps, exit 1
+   * - scan shift simulation (``tests/scan``)
+     - a placed database with one flop skipped in chain 3, a cut scan input
+       in chain 5 and the heads of chains 1 and 2 swapped
+     - 4 of 8 chains failed, exit 1
+   * - clock trunk layers (``scripts/check_clock_layers.tcl``)
+     - a global route with the clock layers opened to M2 to M7
+     - 335 trunk nets below M6, exit 1
