@@ -79,13 +79,15 @@ LATE_SCRIPTS := $(PNR_SCRIPTS)/corners.tcl $(TECH_DIR)/libs.tcl
 $(eval $(call pnr_stamp,cts,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,grt,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,route,$(PNR_SDC) $(LATE_SCRIPTS),))
+$(eval $(call pnr_stamp,eco,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS) scripts/stream_gds.py,))
 
-.PHONY: cts grt route final check-clock-layers
+.PHONY: cts grt route eco final check-clock-layers
 
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_grt.odb
 route: $(PNR_DIR)/6_route.odb
+eco: $(PNR_DIR)/6_eco.odb
 final: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/.cts.sha256 $(PNR_DIR)/3_repair.odb
@@ -97,7 +99,10 @@ $(PNR_DIR)/5_grt.odb: $(PNR_DIR)/.grt.sha256 $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/.route.sha256 $(PNR_DIR)/5_grt.odb
 	$(call pnr_run,route)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/.eco.sha256 $(PNR_DIR)/6_route.odb
+	$(call pnr_run,eco)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
 	$(call pnr_run,fill)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py
@@ -105,7 +110,51 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(PNR_DIR)/final.def --out $@
 
 # Own clock trunk layer check, on the routed database or else on the guides
-CLOCK_LAYER_DB ?= $(PNR_DIR)/6_route.odb
+CLOCK_LAYER_DB ?= $(PNR_DIR)/final.odb
 check-clock-layers:
 	@echo "== check: scripts/check_clock_layers.tcl on $(CLOCK_LAYER_DB)"
 	CHECK_CLOCK_DB=$(CLOCK_LAYER_DB) openroad -no_init -exit scripts/check_clock_layers.tcl 2>&1 | tee $(PNR_DIR)/logs/check_clock_layers.log | grep -E '^(PASS|FAIL|reading|clock network|checked)|Error'
+
+# Hand-off views
+VIEWS_DIR := build/views
+VIEW_CORNERS := SS_aged SS TT FF
+VIEW_FILES := $(VIEWS_DIR)/scone_sdm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scone_sdm_$(corner).lib) \
+    $(VIEWS_DIR)/scone_sdm.gds $(VIEWS_DIR)/scone_sdm.v $(VIEWS_DIR)/scone_sdm.spef \
+    $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc $(VIEWS_DIR)/common.sdc $(VIEWS_DIR)/setup_tech.py
+
+.PHONY: views signoff
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/scone_sdm.lef: $(PNR_DIR)/final.odb $(PNR_SCRIPTS)/views.tcl
+	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER= \
+	    openroad -no_init -exit $(PNR_SCRIPTS)/views.tcl > $(PNR_DIR)/logs/views_lef.log 2>&1
+
+$(VIEWS_DIR)/scone_sdm_%.lib: $(PNR_DIR)/final.odb $(PNR_SCRIPTS)/views.tcl flow/constraints/func.sdc flow/constraints/common.sdc
+	@mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	PNR_DIR=$(PNR_DIR) TECH_DIR=$(TECH_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
+	    openroad -no_init -exit $(PNR_SCRIPTS)/views.tcl > $(PNR_DIR)/logs/views_$*.log 2>&1
+
+$(VIEWS_DIR)/scone_sdm.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/scone_sdm.v: $(PNR_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/final.v $@
+
+$(VIEWS_DIR)/scone_sdm.spef: $(PNR_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/final.spef $@
+
+$(VIEWS_DIR)/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/setup_tech.py: scripts/setup_tech.py
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Whole sign-off: the final layout, the views, the own checks and the command
+signoff: $(PNR_DIR)/final.gds views
+	THREADS=$(THREADS) bash scripts/run_signoff.sh

@@ -9,7 +9,8 @@ unset_case_analysis [get_ports test_mode]
 
 # Test ports
 set test_ports [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival 0 $test_ports
+# The input delay counts from the clock's source and not from the mean arrival, because the bound below ignores clock latency.
+set_input_delay 0 -clock core_clk $test_ports
 # The test ports change only while the clocks are stopped, so they are bounded like the resets and not against a clock.
 set_max_delay 1000 -ignore_clock_latency -from $test_ports
 # A static test port has no hold relation to either clock.

@@ -8,8 +8,19 @@ set timing_corners {SS_aged SS FF}
 # Clock trunk and leaf layers
 set clock_trunk_min_layer M6
 set clock_trunk_max_layer M7
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Routed signals stop at M5 and leave M6 and M7 to the clock. With signals
+# there too, the router's overflow removal moved 48 trunk nets down to M4
+# and M5, and without them the first pass has no overflow.
+set signal_route_max_layer M5
+# BUFx12 drives as BUFx12f does at half its input capacitance, which keeps
+# the upper tree levels lighter.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Sizes that the clock slew repair steps through, smallest first
+# Past BUFx16f a larger driver only loads the level above, so a net is split.
+set clock_buffer_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_ladder {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+set clock_port_buffer BUFx8_ASAP7_75t_L
 set clock_slew_limit 45.0
 set data_slew_limit 70.0
 
@@ -63,10 +74,8 @@ proc load_corner_stage {odb tree_built} {
 }
 
 proc set_clock_layers {} {
-    global signal_min_layer signal_max_layer clock_trunk_min_layer clock_trunk_max_layer
-    # Only nets that clock no register take the -clock range, so this keeps
-    # the trunks on M6 and M7 and leaves the leaf nets on the signal layers.
-    set_routing_layers -signal $signal_min_layer-$signal_max_layer \
+    global signal_min_layer signal_route_max_layer clock_trunk_min_layer clock_trunk_max_layer
+    set_routing_layers -signal $signal_min_layer-$signal_route_max_layer \
         -clock $clock_trunk_min_layer-$clock_trunk_max_layer
     set_wire_rc -clock -layers [list $clock_trunk_min_layer $clock_trunk_max_layer]
 }
@@ -118,9 +127,9 @@ proc report_slvt_share {} {
 proc clock_slew_summary {} {
     global clock_slew_limit data_slew_limit
     set_max_transition $clock_slew_limit [current_design]
-    utl::teeStringBegin
+    utl::redirectStringBegin
     report_check_types -max_slew -violators
-    set text [utl::teeStringEnd]
+    set text [utl::redirectStringEnd]
     set_max_transition $data_slew_limit [current_design]
     set count 0
     set worst 0.0

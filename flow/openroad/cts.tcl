@@ -24,7 +24,162 @@ log_step "detached [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins"
 # Build the trees
 log_step "building the core_clk and buf_clk trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# List the clock pins over the clock slew limit, worst first
+# Only register, gate and SRAM clock pins and the inputs of clock buffers
+# count, because those are the loads of the clock nets.
+proc clock_slew_violators {} {
+    global clock_slew_limit data_slew_limit
+    set_max_transition $clock_slew_limit [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set_max_transition $data_slew_limit [current_design]
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+            continue
+        }
+        if {$name in {core_clk buf_clk}} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend found [list $iterm $slew]
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Add a clock buffer that takes over some loads of a net
+# The buffer is placed at the given point and legalized with the rest later.
+proc add_clock_buffer {net loads master x y} {
+    global site_width
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index [incr ::clock_split_count]
+    set buffer [odb::dbInst_create $block $master "clkbuf_slew_$index"]
+    set output [odb::dbNet_create $block "clknet_slew_$index"]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set site [expr {round($site_width * $dbu)}]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y)))}]
+    $buffer setLocation [expr {$x - $x % $site}] $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Repair clock slew net by net
+# A net driven from its port gets a buffer at the pin, a clock buffer or
+# clock gate is sized up one step, and a net whose driver is at the largest
+# size has its loads split between two new buffers.
+proc repair_clock_slew {rounds} {
+    global clock_buffer_ladder clock_gate_ladder clock_port_buffer
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set split_master [$db findMaster [lindex $clock_buffer_ladder 2]]
+    set port_master [$db findMaster $clock_port_buffer]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set violators [clock_slew_violators]
+        log_step "clock slew repair round $round: [llength $violators] clock pins over the limit"
+        if {[llength $violators] == 0} {
+            return
+        }
+        set nets {}
+        set shown 0
+        foreach item $violators {
+            lassign $item iterm slew
+            set net [$iterm getNet]
+            dict set nets [$net getName] $net
+            if {[incr shown] <= 8} {
+                set driver [net_driver $net]
+                set driver_name [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
+                log_step [format "  %s %.1f ps, net %s, %d pins, driver %s" [$iterm getName] $slew \
+                    [$net getName] [llength [$net getITerms]] $driver_name]
+            }
+        }
+        set resized 0
+        set split 0
+        set buffered 0
+        dict for {name net} $nets {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                set box [[lindex [$net getBTerms] 0] getBBox]
+                add_clock_buffer $net [$net getITerms] $port_master [$box xCenter] [$box yCenter]
+                incr buffered
+                continue
+            }
+            set inst [$driver getInst]
+            set master_name [[$inst getMaster] getName]
+            set ladder $clock_buffer_ladder
+            if {$master_name in $clock_gate_ladder} {
+                set ladder $clock_gate_ladder
+            }
+            set step [lsearch -exact $ladder $master_name]
+            if {$step >= 0 && $step < [llength $ladder] - 1} {
+                $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
+                incr resized
+                continue
+            }
+
+            # Split the loads in two along the longer side of their box
+            # Both halves get a buffer at their centroid, so the loads of the
+            # net keep the same depth.
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    set box [$iterm getBBox]
+                    lappend loads [list [$box xCenter] [$box yCenter] $iterm]
+                }
+            }
+            if {[llength $loads] < 2} {
+                continue
+            }
+            set xs [lsort -integer [lmap item $loads {lindex $item 0}]]
+            set ys [lsort -integer [lmap item $loads {lindex $item 1}]]
+            set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+            set loads [lsort -integer -index $axis $loads]
+            set half [expr {[llength $loads] / 2}]
+            foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+                set x 0.0
+                set y 0.0
+                set pins {}
+                foreach item $group {
+                    set x [expr {$x + [lindex $item 0]}]
+                    set y [expr {$y + [lindex $item 1]}]
+                    lappend pins [lindex $item 2]
+                }
+                add_clock_buffer $net $pins $split_master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            }
+            incr split
+        }
+        log_step "clock slew repair round $round: $resized resized, $split split, $buffered port buffers"
+    }
+    estimate_parasitics -placement
+    log_step "clock slew repair: [llength [clock_slew_violators]] clock pins over the limit after $rounds rounds"
+}
 
 # Find the nets that carry one clock ungated
 # The walk passes buffers only and stops at clock gates, so that an SRAM never
@@ -50,16 +205,19 @@ proc ungated_nets {root_net} {
     return $found
 }
 
-# Take the SRAM's latency the way the port budgets take the registers' mean
-proc sram_clock_arrival {pin} {
-    set name [[$pin getInst] getName]
+# Take a pin's latency the way the port budgets take the registers' mean
+proc pin_clock_arrival {name} {
     sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $name/clk] vertices] 0]
+    set vertex [lindex [[get_pins $name] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise 1]
     if {![dict exists $arrivals core_clk SS_aged]} {
-        error "$name/clk has no core_clk arrival at SS_aged"
+        error "$name has no core_clk arrival at SS_aged"
     }
     return [sta::time_sta_ui [dict get $arrivals core_clk SS_aged]]
+}
+
+proc sram_clock_arrival {pin} {
+    return [pin_clock_arrival [[$pin getInst] getName]/clk]
 }
 
 # Add a clock buffer in front of the SRAM clock pin, outside the halo
@@ -92,46 +250,67 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 
-# Tap each SRAM onto the nearest ungated clock net
-# The tap lies at some depth of the tree, so a chain of small buffers is
-# grown in front of the SRAM until it reaches the mean register latency.
+# Bring the tree's clock slew under the limit before the SRAM taps are measured
+repair_clock_slew 6
+write_db $pnr_dir/4_cts_tree.odb
+
+# Tap each SRAM onto an ungated clock net
+# The tap must be early enough for a chain of small buffers, grown in front
+# of the SRAM, to bring it to the mean register latency. Among such nets the
+# one nearest the pin wins, with each picosecond of lead counted as 0.1 um.
+# The lead is weighed lightly because a long wire from a distant tap adds
+# delay that the chain cannot take back.
+set target [mean_clock_arrival core_clk SS_aged]
+log_step [format "mean register latency of core_clk at SS_aged %.1f ps" $target]
 set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set sram_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set sram_heads {}
+# The head buffer drives the SRAM clock pin, whose 25 fF needs a BUFx12 to stay within the slew limit.
+set sram_master [[ord::get_db] findMaster [lindex $clock_buffers 2]]
+set tap_lead 20.0
+set lead_weight 0.1
 set tap_nets {}
 foreach net [ungated_nets [$block findNet core_clk]] {
-    if {[llength [$net getBTerms]] == 0} {
-        lappend tap_nets $net
+    set driver [net_driver $net]
+    if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+        continue
+    }
+    set arrival [pin_clock_arrival [[$driver getInst] getName]/Y]
+    if {$arrival <= $target - $tap_lead} {
+        lappend tap_nets $net $arrival
     }
 }
+log_step "[expr {[llength $tap_nets] / 2}] clock nets arrive early enough for an SRAM tap"
+set sram_heads {}
 foreach {pin net_name} $sram_clock_pins {
     set box [$pin getBBox]
     set best ""
-    set best_distance 0
-    foreach net $tap_nets {
+    set best_score 0
+    foreach {net arrival} $tap_nets {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             set sink_box [$iterm getBBox]
-            set distance [expr {abs([$sink_box xCenter] - [$box xCenter]) + abs([$sink_box yCenter] - [$box yCenter])}]
-            if {$best eq "" || $distance < $best_distance} {
+            set distance [expr {(abs([$sink_box xCenter] - [$box xCenter]) + abs([$sink_box yCenter] - [$box yCenter])) / double($dbu)}]
+            set score [expr {$distance + $lead_weight * ($target - $arrival)}]
+            if {$best eq "" || $score < $best_score} {
                 set best $net
+                set best_score $score
                 set best_distance $distance
+                set best_arrival $arrival
             }
         }
+    }
+    if {$best eq ""} {
+        error "no clock net arrives early enough to tap [[$pin getInst] getName]/clk"
     }
     set clock_net [odb::dbNet_create $block "sram_clk_[string map {. _} [[$pin getInst] getName]]"]
     $clock_net setSigType CLOCK
     $pin connect $clock_net
     set head [add_sram_buffer $pin $sram_master $best $clock_net [incr ::sram_buffer_count]]
     lappend sram_heads $pin $head $best
-    log_step [format "%s/clk tapped from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    log_step [format "%s/clk tapped from %s at %.1f ps, %.1f um away" [[$pin getInst] getName] [$best getName] \
+        $best_arrival $best_distance]
 }
-
-set target [mean_clock_arrival core_clk SS_aged]
-log_step [format "mean register latency of core_clk at SS_aged %.1f ps" $target]
 
 # Grow the chain in two steps
 # One buffer measures a stage's delay, and the rest are added at once, because
@@ -162,7 +341,7 @@ set counts {}
 foreach {pin head tap} $sram_heads arrival_before $before {
     set arrival [sram_clock_arrival $pin]
     set stage [expr {max(5.0, $arrival - $arrival_before)}]
-    set count [expr {max(0, min(12, round(($target - $arrival) / $stage)))}]
+    set count [expr {max(0, min(16, round(($target - $arrival) / $stage)))}]
     log_step [format "%s/clk at %.1f ps, %.1f ps a stage, %d more stages" [[$pin getInst] getName] $arrival $stage $count]
     lappend counts $count
 }
@@ -192,6 +371,11 @@ log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 log_step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew again, because the SRAM chains and the hold buffers load the nets
+repair_clock_slew 3
+log_step "repairing slew and capacitance"
+repair_design -slew_margin 20 -cap_margin 20
 
 log_step "legalizing"
 detailed_placement

@@ -6,24 +6,54 @@ load_corner_stage 4_cts.odb 1
 set_dont_use $dont_use_cells
 set_clock_layers
 
+# Take the overflow from the last usage table of a routing log
+proc routing_overflow {route_log} {
+    set overflow ""
+    foreach line [split $route_log \n] {
+        if {[regexp {^\s*Total\s+.*\s(\d+)\s*$} $line -> count]} {
+            set overflow $count
+        }
+    }
+    if {$overflow eq ""} {
+        error "no usage table in the global route log"
+    }
+    return $overflow
+}
+
 # Route with the congestion report kept
 set congestion_report $pnr_dir/5_grt_congestion.rpt
-log_step "global route, signals on $signal_min_layer to $signal_max_layer"
+log_step "global route, signals on $signal_min_layer to $signal_route_max_layer"
 utl::teeStringBegin
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-set route_log [utl::teeStringEnd]
-
-# Take the overflow from the last usage table
-set overflow ""
-foreach line [split $route_log \n] {
-    if {[regexp {^\s*Total\s+.*\s(\d+)\s*$} $line -> count]} {
-        set overflow $count
-    }
+set overflow [routing_overflow [utl::teeStringEnd]]
+if {$overflow > 0} {
+    write_db $pnr_dir/5_grt_congested.odb
+    error "global route left $overflow overflow, see $congestion_report"
 }
-if {$overflow eq ""} {
-    error "no usage table in the global route log"
-}
+estimate_parasitics -global_routing
+log_step "routed, before repair"
+report_corners
+puts [clock_slew_summary]
 
+# Repair on the routed estimates
+# The wires found by the router are longer than the placement estimates, so
+# slew and capacitance are repaired again, then setup and hold. The changed
+# nets are routed incrementally.
+global_route -start_incremental
+log_step "repairing slew and capacitance"
+repair_design -slew_margin 10 -cap_margin 10
+log_step "repairing setup on SS_aged"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+log_step "repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion -verbose
+set overflow [routing_overflow [utl::teeStringEnd]]
+connect_supplies
+check_constrained
 estimate_parasitics -global_routing
 
 set report $pnr_dir/5_grt.rpt
@@ -41,6 +71,6 @@ utl::teeFileEnd
 # Keep a congested result for diagnosis only
 if {$overflow > 0} {
     write_db $pnr_dir/5_grt_congested.odb
-    error "global route left $overflow overflow, see $congestion_report"
+    error "global route left $overflow overflow after repair, see $congestion_report"
 }
 save_stage 5_grt

@@ -12,8 +12,9 @@ estimate_parasitics -placement
 log_step "buffering ports"
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# Repair with a 20% margin, which leaves room for the longer routed wires
 log_step "repairing slew, capacitance and fanout"
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -10,8 +10,7 @@ if {![grt::have_routes]} {
 
 set drc_report $pnr_dir/6_route_drc.rpt
 log_step "detailed route"
-detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
-    -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }

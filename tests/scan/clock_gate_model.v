@@ -18,3 +18,22 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable_latch;
 endmodule
+
+// Larger drives, sized up by the clock slew repair
+module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx3_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule

@@ -1,0 +1,97 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+load_corner_stage 6_route.odb 1
+set_dont_use $dont_use_cells
+set_clock_layers
+
+# Time the routed layout with extracted parasitics
+log_step "extracting parasitics"
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report $pnr_dir/6_eco.rpt
+utl::teeFileBegin $report
+puts "before the ECO"
+report_corners
+puts [clock_slew_summary]
+utl::teeFileEnd
+
+# Record every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair slew, setup and hold
+# New and resized cells are routed again, and every other wire stays.
+global_route -start_incremental
+log_step "repairing slew and capacitance"
+repair_design
+log_step "repairing setup on SS_aged"
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+log_step "repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Drop the wires of every net whose pins were added, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+log_step "[dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $pnr_dir/6_eco_congestion.rpt
+connect_supplies
+check_constrained
+
+# Route the touched nets again
+set drc_report $pnr_dir/6_eco_drc.rpt
+log_step "detailed route of the ECO"
+detailed_route -output_drc $drc_report -verbose 1
+if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO"
+}
+save_stage 6_eco
+
+# Count the router's markers, then time the result
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    foreach line [split [read $stream] \n] {
+        if {[string match violation* [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $stream
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+utl::teeFileAppendBegin $report
+puts "after the ECO"
+puts "router violations $violations"
+report_slvt_share
+report_corners
+puts [clock_slew_summary]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+utl::teeFileEnd

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Whole sign-off run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+missed=()
+
+# Run one check and count it
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 15 "$log_dir/$name.log"
+    fi
+    grep -E '^(PASS|FAIL) ' "$log_dir/$name.log" | head -n 5
+}
+
+# Own checks on the final layout
+step floorplan_targets make check
+step clock_layers make check-clock-layers CLOCK_LAYER_DB=build/pnr/final.odb
+step slvt_share openroad -no_init -exit scripts/check_slvt.tcl
+step scan_shift_final bash tests/scan/run.sh build/pnr/final.odb build/pnr/scan_chains.txt
+for mode in func shift; do
+    for corner in SS_aged FF; do
+        step "flat_timing_${mode}_$corner" env TIMING_MODE=$mode TIMING_CORNER=$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl
+    done
+done
+
+# The sign-off command
+# SIGNOFF_ARGS can add --record once a run's figures are to be kept.
+verdict_ok() {
+    signoff run signoff/scone_sdm.toml -j "$threads" ${SIGNOFF_ARGS:-} | tee build/signoff_whole.txt
+    tail -n 1 build/signoff_whole.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'
+}
+step signoff verdict_ok
+tail -n 1 build/signoff_whole.txt
+
+echo
+if [ "${#missed[@]}" -gt 0 ]; then
+    echo "Missed: ${missed[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
