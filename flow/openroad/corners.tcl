@@ -147,3 +147,14 @@ proc clock_slew_summary {} {
     }
     return [format "clock slew       %d clock pins over %.0f ps, worst %.1f ps at %s" $count $clock_slew_limit $worst $worst_pin]
 }
+
+# Report paths without ending the stage
+# report_checks once stopped after its first hold path, late in a long clock
+# tree session, with a Tcl error naming its own -path_delay option. The same
+# report on the saved database ran clean, so a failed report is logged and
+# the stage goes on.
+proc report_paths {args} {
+    if {[catch {report_checks {*}$args} message]} {
+        log_step "report_checks $args stopped: $message"
+    }
+}

@@ -358,9 +358,9 @@ estimate_parasitics -placement
 log_step "tree built, before repair"
 report_corners
 puts [clock_slew_summary]
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay max -group_path_count 2 -digits 1
-report_checks -path_delay min -group_path_count 10 -format end
+report_paths -path_delay max -group_path_count 10 -format end
+report_paths -path_delay max -group_path_count 2 -digits 1
+report_paths -path_delay min -group_path_count 10 -format end
 
 # Repair setup, then hold on every corner
 # Buffering is left out of the setup repair because the worst paths start at
@@ -369,13 +369,14 @@ report_checks -path_delay min -group_path_count 10 -format end
 # that tree and left 200 ps slews. Sizing alone serves the functional paths.
 log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-log_step "repairing hold"
-repair_timing -hold -hold_margin $hold_margin
 
-# Repair slew again, because the SRAM chains and the hold buffers load the nets
+# Repair slew again before hold, because the SRAM chains load the clock nets
+# and a split moves latency
 repair_clock_slew 3
 log_step "repairing slew and capacitance"
 repair_design -slew_margin 20 -cap_margin 20
+log_step "repairing hold"
+repair_timing -hold -hold_margin $hold_margin
 
 log_step "legalizing"
 detailed_placement
@@ -401,6 +402,6 @@ foreach {pin net_name} $sram_clock_pins {
     puts [format "SRAM clock %-28s %6.1f ps at SS_aged" [[$pin getInst] getName] [sram_clock_arrival $pin]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
+report_paths -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_paths -path_delay min -group_path_count 5 -digits 1
 utl::teeFileEnd

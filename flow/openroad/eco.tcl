@@ -92,6 +92,6 @@ report_slvt_share
 report_corners
 puts [clock_slew_summary]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
+report_paths -path_delay max -group_path_count 5 -digits 1
+report_paths -path_delay min -group_path_count 5 -digits 1
 utl::teeFileEnd

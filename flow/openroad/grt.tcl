@@ -65,7 +65,7 @@ report_slvt_share
 report_corners
 puts $clock_slew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_paths -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
 
 # Keep a congested result for diagnosis only
