@@ -65,6 +65,9 @@ connect_supplies
 check_constrained
 
 # Route the touched nets again
+# The detailed router takes one layer range for every net, so it gets the
+# full signal range and follows the guides, which keep signals on M2 to M5.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_trunk_min_layer-$clock_trunk_max_layer
 set drc_report $pnr_dir/6_eco_drc.rpt
 log_step "detailed route of the ECO"
 detailed_route -output_drc $drc_report -verbose 1

@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 load_corner_stage 5_grt.odb 1
-set_clock_layers
+# The detailed router takes one layer range for every net, so it gets the
+# full signal range and follows the guides, which keep signals on M2 to M5.
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_trunk_min_layer-$clock_trunk_max_layer
 if {![grt::have_routes]} {
     error "5_grt.odb holds no global routes"
 }
