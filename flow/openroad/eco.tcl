@@ -16,6 +16,25 @@ report_corners
 puts [clock_slew_summary]
 utl::teeFileEnd
 
+# Pass the database on unchanged when nothing is left to repair
+set violations_found 0
+foreach corner $timing_corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+        set violations_found 1
+    }
+}
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+if {[string match *VIOLATED* [utl::redirectStringEnd]]} {
+    set violations_found 1
+}
+if {!$violations_found} {
+    log_step "no setup, hold, slew or capacitance violation, so the ECO changes nothing"
+    save_stage 6_eco
+    exit
+}
+
 # Record every cell's master and place
 set block [ord::get_db_block]
 set before {}

@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_eco.odb 0
 
+# Remove the routing blockages of the pin-edge halos, which only steered the routers
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 # Fill the rows
 # Decap cells are left out because, placed after routing, they can break
 # spacing to the wires.

@@ -20,6 +20,43 @@ proc routing_overflow {route_log} {
     return $overflow
 }
 
+# Keep the halo beside each SRAM pin edge free of vertical routing
+# The router ran the line buffers' read nets along the 1.08 um halo of the
+# west column on M5, and the detailed router then found no path from twelve
+# pins. Blocking M3 and M5 there leaves the halo to M4, which crosses it, and
+# sends the nets along the rows beyond.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set channels 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            incr pin_x [[$iterm getBBox] xCenter]
+            incr pins
+        }
+    }
+    if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
+        set x1 [expr {[$box xMin] - $halo}]
+        set x2 [$box xMin]
+    } else {
+        set x1 [$box xMax]
+        set x2 [expr {[$box xMax] + $halo}]
+    }
+    foreach layer {M3 M5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
+    }
+    incr channels
+}
+log_step "blocked M3 and M5 in $channels SRAM pin-edge halos"
+
 # Route with the congestion report kept
 set congestion_report $pnr_dir/5_grt_congestion.rpt
 log_step "global route, signals on $signal_min_layer to $signal_route_max_layer"
