@@ -34,6 +34,8 @@ set tap_distance 25
 set line_buffer_master fakeram_256x64
 set metric_master fakeram7_64x256
 set macro_halo 1.08
+# Cell-free band beyond the halo in front of each SRAM pin edge
+set pin_escape_band 3.24
 set legal_macro_orients {R0 MX MY R180}
 
 # Pins

@@ -102,4 +102,34 @@ tapcell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# Keep a band in front of each pin edge free of cells
+# With only the halo there, the detailed router found no path from some pins
+# of the west line-buffer column, whose M4 exits met the via stacks of the row
+# ends. The band leaves those pins room to step to another track.
+set band [expr {round($pin_escape_band * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+            incr pin_x [[$iterm getBBox] xCenter]
+            incr pins
+        }
+    }
+    if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
+        set x2 [expr {[$box xMin] - $halo}]
+        set x1 [expr {$x2 - $band}]
+    } else {
+        set x1 [expr {[$box xMax] + $halo}]
+        set x2 [expr {$x1 + $band}]
+    }
+    odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
+    log_step [format "%s pin edge kept free from %.3f to %.3f um" [$inst getName] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+
 save_stage 2_macros
