@@ -20,11 +20,10 @@ proc routing_overflow {route_log} {
     return $overflow
 }
 
-# Keep the halo beside each SRAM pin edge free of vertical routing
+# Keep M5 out of the halo beside each SRAM pin edge
 # The router ran the line buffers' read nets along the 1.08 um halo of the
-# west column on M5, and the detailed router then found no path from twelve
-# pins. Blocking M3 and M5 there leaves the halo to M4, which crosses it, and
-# sends the nets along the rows beyond.
+# west column on M5, where the pins' M4 exits and their M3 steps need the
+# room. The nets now run along the cell-free band beyond the halo.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -50,12 +49,10 @@ foreach inst [$block getInsts] {
         set x1 [$box xMax]
         set x2 [expr {[$box xMax] + $halo}]
     }
-    foreach layer {M3 M5} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
-    }
+    odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
     incr channels
 }
-log_step "blocked M3 and M5 in $channels SRAM pin-edge halos"
+log_step "blocked M5 in $channels SRAM pin-edge halos"
 
 # Route with the congestion report kept
 set congestion_report $pnr_dir/5_grt_congestion.rpt

@@ -106,8 +106,9 @@ tapcell \
 # With only the halo there, the detailed router found no path from some pins
 # of the west line-buffer column, whose M4 exits met the via stacks of the row
 # ends. The band leaves those pins room to step to another track.
+# The band starts past the end-cap tap that closes each row at the halo.
 set band [expr {round($pin_escape_band * $dbu)}]
-set halo [expr {round($macro_halo * $dbu)}]
+set halo [expr {round($macro_halo * $dbu) + [[[ord::get_db] findMaster $tap_master] getWidth]}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
