@@ -28,6 +28,13 @@ step() {
     grep -E '^(PASS|FAIL) ' "$log_dir/$name.log" | head -n 5
 }
 
+# Start the sign-off command, which takes longest, beside the own checks
+# SIGNOFF_ARGS can add --record once a run's figures are to be kept.
+echo "=== signoff (in the background, log build/signoff_whole.txt)"
+signoff_start=$SECONDS
+signoff run signoff/scone_sdm.toml -j "$threads" ${SIGNOFF_ARGS:-} >build/signoff_whole.txt 2>&1 &
+signoff_pid=$!
+
 # Own checks on the final layout
 step floorplan_targets make check
 step clock_layers make check-clock-layers CLOCK_LAYER_DB=build/pnr/final.odb
@@ -39,14 +46,20 @@ for mode in func shift; do
     done
 done
 
-# The sign-off command
-# SIGNOFF_ARGS can add --record once a run's figures are to be kept.
-verdict_ok() {
-    signoff run signoff/scone_sdm.toml -j "$threads" ${SIGNOFF_ARGS:-} | tee build/signoff_whole.txt
-    tail -n 1 build/signoff_whole.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'
-}
-step signoff verdict_ok
+# Wait for the verdict
+wait "$signoff_pid"
+signoff_status=$?
+echo "=== signoff"
 tail -n 1 build/signoff_whole.txt
+if [ "$signoff_status" -eq 0 ] && tail -n 1 build/signoff_whole.txt | grep -Eq '^SIGNOFF (PASS|OPEN)'; then
+    passed=$((passed + 1))
+    echo "PASS signoff ($((SECONDS - signoff_start)) s)"
+else
+    failed=$((failed + 1))
+    missed+=("signoff")
+    echo "FAIL signoff ($((SECONDS - signoff_start)) s), failed items:"
+    grep -E '^ *FAIL' build/signoff_whole.txt | head -n 40
+fi
 
 echo
 if [ "${#missed[@]}" -gt 0 ]; then
