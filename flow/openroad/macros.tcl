@@ -106,9 +106,11 @@ tapcell \
 # With only the halo there, the detailed router found no path from some pins
 # of the west line-buffer column, whose M4 exits met the via stacks of the row
 # ends. The band leaves those pins room to step to another track.
-# The band starts past the end-cap tap that closes each row at the halo.
+# The band starts past the end-cap tap that closes each row at the halo,
+# whose row end is snapped to the site grid.
 set band [expr {round($pin_escape_band * $dbu)}]
-set halo [expr {round($macro_halo * $dbu) + [[[ord::get_db] findMaster $tap_master] getWidth]}]
+set halo [expr {round($macro_halo * $dbu)}]
+set cap [[[ord::get_db] findMaster $tap_master] getWidth]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -123,10 +125,10 @@ foreach inst [$block getInsts] {
         }
     }
     if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
-        set x2 [expr {[$box xMin] - $halo}]
+        set x2 [expr {[snap_down [expr {[$box xMin] - $halo}] $core_x0 $site] - $cap}]
         set x1 [expr {$x2 - $band}]
     } else {
-        set x1 [expr {[$box xMax] + $halo}]
+        set x1 [expr {[snap_up [expr {[$box xMax] + $halo}] $core_x0 $site] + $cap}]
         set x2 [expr {$x1 + $band}]
     }
     odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
