@@ -245,12 +245,13 @@ Floorplan
 
 The die is a rectangle 1.5 times as wide as it is high, sized so that the
 standard cells after scan substitution, the tap cells and the macros fill 52%
-of the core. The floorplan script derives it from the synthesized netlist, so
-the outline follows the design until RTL freeze, when it is fixed. With
-``NUM_CLASSES`` = 3 the synthesis gave 7,346 um2 of cells, 880 um2 of scan
-growth for 12,072 flip-flops, about 6,100 taps and 9,033 um2 of macros, which
-gives a core of 224.37 x 149.58 um inside a 1.08 um margin (run
-classes-3-area).
+of the core. It was derived from the netlist of the RTL freeze and is now
+fixed in the floorplan script. With ``NUM_CLASSES`` = 3 the synthesis gave
+7,346 um2 of cells, 880 um2 of scan growth for 12,072 flip-flops, about 6,100
+taps and 9,033 um2 of macros, which gives a core of 224.37 x 149.58 um inside
+a 1.08 um margin, and a die of 226.53 x 151.74 um (runs classes-3-area and
+full-1). The floorplan stage still measures the netlist and reports the
+utilization that it gives in this outline.
 
 Data moves from west to east::
 
@@ -274,8 +275,14 @@ core edge, A from 40% of the core width and B ending 8% short of the east
 edge, with their pin edges facing each other across the lane's logic. Lane 1
 is the mirror of lane 0 (R180 and MX). The east strip holds the lane tails and
 the output FIFO, and the LLR pins sit in the middle 40% of the east edge.
-Every macro has a 1.08 um hard keep-out, and the rows beside each pin edge
-leave room for the capture flip-flops and the hold buffers of the inputs.
+Every macro has a 1.08 um hard keep-out. Past the end-cap taps that close the
+rows at each pin edge, a further 3.24 um band is kept free of cells, because
+the pins' M4 exits meet the via stacks of the row ends there and need room to
+step to a free track. The rows beyond the band leave room for the capture
+flip-flops and the hold buffers of the inputs. In global routing M5 is
+blocked in the keep-out beside each pin edge, so that the router does not run
+nets along it, and the blockage is removed before the final database is
+written.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -327,21 +334,43 @@ Power grid
      - 1.6 um
      - 21.6 um
 
-Signals use M2 to M7, with M1 left to the cells' own pins. The drop budget is
-2% of the supply on each rail. The block is expected to draw about 80 mW at
-its workload (32 mW of it in the macros at the specification's 3 mW per line
-buffer and 5 mW per metric macro), about 115 mA at 0.7 V, against 14 mV per
-rail. Each pair of M9 straps 21.6 um apart feeds a 21.6 um column of rows,
-so the M8 and M9 mesh carries the current to within half a pitch of every
-cell, and the M5 to M7 straps at 5.4 to 10.8 um keep the local drop on the
-followpins small. This is an estimate from the plan. The first whole sign-off
-run measures the drop at the workload's power.
+Signals may use M2 to M7, with M1 left to the cells' own pins, and are routed
+on M2 to M5 (see the clock tree below). The drop budget is 2% of the supply on
+each rail. The block is expected to draw about 80 mW at its workload (32 mW of
+it in the macros at the specification's 3 mW per line buffer and 5 mW per
+metric macro), about 115 mA at 0.7 V, against 14 mV per rail. Each pair of M9
+straps 21.6 um apart feeds a 21.6 um column of rows, so the M8 and M9 mesh
+carries the current to within half a pitch of every cell, and the M5 to M7
+straps at 5.4 to 10.8 um keep the local drop on the followpins small. This is
+an estimate from the plan. The first whole sign-off run measures the drop at
+the workload's power.
 
 Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the north edge and ``buf_clk`` on the
 west edge. Each tree has its trunk, every net above the leaf buffers, on M6
-and M7 only, with the leaf nets on M2 to M7. The SRAM clock pins are balanced
-with the register tree, and the slew limit is 45 ps on clock nets. The tree is
-built in the clock tree stage of the flow, which follows placement.
+and M7 only. The SRAM clock pins are balanced with the register tree, and the
+slew limit is 45 ps on clock nets. The tree is built in the clock tree stage
+of the flow, which follows placement, in four steps:
+
+#. The SRAM clock pins are detached, and the tree builder builds both trees
+   from BUFx4, BUFx8 and BUFx12 with a BUFx16f root, balancing the levels
+   behind the clock gates against the ungated branches.
+#. Every clock net over 45 ps at SS_aged is repaired. A net driven from its
+   port gets a BUFx8 at the pin, a buffer is sized up to at most BUFx16f and a
+   clock gate to at most ICGx3, and a net whose driver is already at the
+   largest size has its loads split between two new buffers along the longer
+   side of their box, so that all its loads keep the same depth.
+#. Each SRAM clock pin is tapped from the nearest ungated ``core_clk`` net
+   that arrives at least 20 ps before the mean register latency, through a
+   BUFx12 head (the macro's clock pin loads 25 fF) and a chain of BUFx2 sized
+   to that mean.
+#. The SDC is read again, so the port budgets count from the mean arrival,
+   and setup, slew and then hold are repaired.
+
+In global and detailed routing the signal nets use M2 to M5, and M6 and M7
+are left to the clock nets. With signals allowed on M6 and M7 the router met
+about 1,350 overflow at the first pass, mostly at the pin edges of the metric
+SRAMs, and its overflow removal then moved 48 trunk nets down to M4 and M5.
+With signals on M2 to M5 the first pass has no overflow.

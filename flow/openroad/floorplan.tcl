@@ -40,23 +40,17 @@ foreach inst [$block getInsts] {
 log_step [format "cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" \
     $cell_area $scan_growth $scan_flops $macro_area]
 
-# Size the core with its taps
-set tap [$db findMaster $tap_master]
-set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-    set core_height [expr {$core_width / $aspect_ratio}]
-    set rows [expr {$core_height / $row_height}]
-    set taps [expr {$rows * (ceil($core_width / $tap_distance) + 2)}]
-    set core_area [expr {($cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $target_utilization}]
-}
-
-# Snap to an even row count, then to sites
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+# Use the outline fixed at RTL freeze
+# It was derived from the freeze netlist (7,346.3 um2 of cells, 880.0 um2 of
+# scan growth and 9,033.4 um2 of macros, with about 6,091 taps) as a 1.5:1 core
+# at 52% utilization, snapped to an even row count and to sites.
+set core_width 224.370
+set core_height 149.580
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[$tap getWidth] * [$tap getHeight] / 1e6}]
+set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_distance) + 2)}]
 log_step [format "die %.3f x %.3f um, core %.3f x %.3f um, about %.0f taps" \
     $die_width $die_height $core_width $core_height $taps]
 log_step [format "expected utilization %.1f%%" \
