@@ -158,3 +158,171 @@ proc report_paths {args} {
         log_step "report_checks $args stopped: $message"
     }
 }
+
+# List the clock pins over the clock slew limit, worst first
+# Only register, gate and SRAM clock pins and the inputs of clock buffers
+# count, because those are the loads of the clock nets.
+proc clock_slew_violators {} {
+    global clock_slew_limit data_slew_limit
+    set_max_transition $clock_slew_limit [current_design]
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set_max_transition $data_slew_limit [current_design]
+    set block [ord::get_db_block]
+    set found {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+            continue
+        }
+        if {$name in {core_clk buf_clk}} {
+            continue
+        }
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend found [list $iterm $slew]
+        }
+    }
+    return $found
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Add a clock buffer that takes over some loads of a net
+# The buffer is placed at the given point and legalized with the rest later.
+proc add_clock_buffer {net loads master x y} {
+    global site_width
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # Skip the names that an earlier stage has taken
+    set index [incr ::clock_split_count]
+    while {[$block findInst "clkbuf_slew_$index"] ne "NULL" || [$block findNet "clknet_slew_$index"] ne "NULL"} {
+        set index [incr ::clock_split_count]
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_slew_$index"]
+    set output [odb::dbNet_create $block "clknet_slew_$index"]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set site [expr {round($site_width * $dbu)}]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], round($x)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], round($y)))}]
+    $buffer setLocation [expr {$x - $x % $site}] $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Repair clock slew net by net
+# A net driven from its port gets a buffer at the pin, a clock buffer or
+# clock gate is sized up one step, and a net whose driver is at the largest
+# size has its loads split between two new buffers. An empty estimate keeps
+# the parasitics as they are, and splits can be left out.
+proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1}} {
+    global clock_buffer_ladder clock_gate_ladder clock_port_buffer
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set split_master [$db findMaster [lindex $clock_buffer_ladder 2]]
+    set port_master [$db findMaster $clock_port_buffer]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {$estimate ne ""} {
+            estimate_parasitics $estimate
+        }
+        set violators [clock_slew_violators]
+        log_step "clock slew repair round $round: [llength $violators] clock pins over the limit"
+        if {[llength $violators] == 0} {
+            return
+        }
+        set nets {}
+        set shown 0
+        foreach item $violators {
+            lassign $item iterm slew
+            set net [$iterm getNet]
+            dict set nets [$net getName] $net
+            if {[incr shown] <= 8} {
+                set driver [net_driver $net]
+                set driver_name [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
+                log_step [format "  %s %.1f ps, net %s, %d pins, driver %s" [$iterm getName] $slew \
+                    [$net getName] [llength [$net getITerms]] $driver_name]
+            }
+        }
+        set resized 0
+        set split 0
+        set buffered 0
+        dict for {name net} $nets {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                set box [[lindex [$net getBTerms] 0] getBBox]
+                add_clock_buffer $net [$net getITerms] $port_master [$box xCenter] [$box yCenter]
+                incr buffered
+                continue
+            }
+            set inst [$driver getInst]
+            set master_name [[$inst getMaster] getName]
+            set ladder $clock_buffer_ladder
+            if {$master_name in $clock_gate_ladder} {
+                set ladder $clock_gate_ladder
+            }
+            set step [lsearch -exact $ladder $master_name]
+            if {$step >= 0 && $step < [llength $ladder] - 1} {
+                $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
+                incr resized
+                continue
+            }
+
+            if {!$split_allowed} {
+                continue
+            }
+
+            # Split the loads in two along the longer side of their box
+            # Both halves get a buffer at their centroid, so the loads of the
+            # net keep the same depth.
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    set box [$iterm getBBox]
+                    lappend loads [list [$box xCenter] [$box yCenter] $iterm]
+                }
+            }
+            if {[llength $loads] < 2} {
+                continue
+            }
+            set xs [lsort -integer [lmap item $loads {lindex $item 0}]]
+            set ys [lsort -integer [lmap item $loads {lindex $item 1}]]
+            set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+            set loads [lsort -integer -index $axis $loads]
+            set half [expr {[llength $loads] / 2}]
+            foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+                set x 0.0
+                set y 0.0
+                set pins {}
+                foreach item $group {
+                    set x [expr {$x + [lindex $item 0]}]
+                    set y [expr {$y + [lindex $item 1]}]
+                    lappend pins [lindex $item 2]
+                }
+                add_clock_buffer $net $pins $split_master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            }
+            incr split
+        }
+        log_step "clock slew repair round $round: $resized resized, $split split, $buffered port buffers"
+    }
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+    }
+    log_step "clock slew repair: [llength [clock_slew_violators]] clock pins over the limit after $rounds rounds"
+}

@@ -51,6 +51,11 @@ log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 log_step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Size up the drivers of clock nets over the clock slew limit
+# Only sizing is done here, on the extracted parasitics, because a split
+# would move the latency of a routed subtree.
+repair_clock_slew 2 "" 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
