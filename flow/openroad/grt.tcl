@@ -20,10 +20,11 @@ proc routing_overflow {route_log} {
     return $overflow
 }
 
-# Keep M5 out of the halo beside each SRAM pin edge
-# The router ran the line buffers' read nets along the 1.08 um halo of the
-# west column on M5, where the pins' M4 exits and their M3 steps need the
-# room. The nets now run along the cell-free band beyond the halo.
+# Keep M5 out of the halo beside each SRAM pin edge and off the macro's edge
+# The router ran the line buffers' read nets along the west column's pin edge
+# on M5, in the halo or in the routing cells that overlap the macro, where
+# no via from an M4 pin can reach them. The nets now run along the cell-free
+# band beyond the halo.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,9 +45,9 @@ foreach inst [$block getInsts] {
     }
     if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
         set x1 [expr {[$box xMin] - $halo}]
-        set x2 [$box xMin]
+        set x2 [expr {[$box xMin] + $halo}]
     } else {
-        set x1 [$box xMax]
+        set x1 [expr {[$box xMax] - $halo}]
         set x2 [expr {[$box xMax] + $halo}]
     }
     odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
