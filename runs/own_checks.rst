@@ -74,3 +74,11 @@ folder and are not kept in the repository.
    * - clock trunk layers (``scripts/check_clock_layers.tcl``)
      - a global route with the clock layers opened to M2 to M7
      - 335 trunk nets below M6, exit 1
+   * - SLVT share (``scripts/check_slvt.tcl``)
+     - a placed database with every third low- or regular-Vt cell swapped to
+       its SLVT twin
+     - "SLVT share 33.33% of 58622 instances", FAIL, exit 1
+   * - flat timing (``scripts/flat_timing.tcl``)
+     - a netlist and SPEF that do not exist
+     - "missing ... none.v", FAIL, exit 1; not yet run on a final netlist,
+       so a slack miss has not been seen to fail it

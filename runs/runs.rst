@@ -74,3 +74,33 @@ named in the last column.
      - 85,736
      - 233.01 x 156.06
      - ``cts_trial.rst``
+   * - cts-2
+     - global route
+     - -12.3
+     - -12.3
+     - +2.5 (FF)
+     - 0, after 1,350 removed
+     - not run
+     - 73,472
+     - 226.53 x 151.74
+     - ``full_pass.rst``
+   * - cts-3
+     - clock tree
+     - +0.9
+     - 0
+     - -84.1 (SS_aged)
+     - not run
+     - not run
+     - 78,191
+     - 226.53 x 151.74
+     - ``full_pass.rst``
+   * - full-1 (``make signoff``)
+     - global route; detailed route stopped (DRT-0255)
+     - +0.1
+     - 0
+     - +9.8 (FF)
+     - 0
+     - not reached
+     - 78,117
+     - 226.53 x 151.74, 52.0%
+     - ``full_pass.rst``

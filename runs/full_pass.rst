@@ -1,0 +1,212 @@
+First full pass
+===============
+
+This record covers the clock tree runs that followed run cts-1 on the current
+netlist (59,584 placed instances, run classes-3-area), and run full-1, the
+first ``make signoff`` from a clean checkout to GDS and the sign-off command.
+
+Clock tree and global route
+---------------------------
+
+Run cts-2 took the flow as it stood after cts-1 with three changes: the test
+ports' bound in the repair SDC no longer counted the tree's latency (their
+input delay counts from the clock source), the tree builder balanced the
+levels behind the clock gates (``-balance_levels``) with BUFx12 in place of
+BUFx12f, whose input load is half, and a new clock slew repair sized up or
+split every clock net over 45 ps. Setup at SS_aged after the tree went from
+-101.7 ps (cts-1) to -1.0 ps.
+
+The tree builder's nets were not the last slew misses. Its first repair
+round showed the clock ports (147 ps at the root buffer of ``core_clk``,
+driven by the port's BUFx2 over a long wire) and an upper net of 14 leaf
+buffers spread over half the die::
+
+    clkbuf_0_core_clk/A 147.3 ps, net core_clk, 2 pins, driver port
+    clkbuf_leaf_15_core_clk_regs/A 85.8 ps, net clknet_1_1_0_core_clk_regs, 14 pins, driver BUFx12_ASAP7_75t_L
+
+A BUFx8 at each clock pin cured the first. Sizing up did little for the
+second, since its slew came from the wire. Splitting its loads along the
+longer side of their box, with a new buffer for each half, left no clock net
+over 45 ps before the SRAM taps. The SRAM heads were then the worst pins at
+90 ps: the macro's clock pin loads 25 fF, which a BUFx4 cannot drive, so the
+head became a BUFx12.
+
+Global routing of cts-2 repeated the trunk layer fault of cts-1. With
+``-congestion_iterations 0`` the first pass showed where the overflow was::
+
+    M3   1170628   248956   21.27%   0 / 11 / 192
+    M5    998970    60718    6.08%   0 / 14 / 291
+    M7    839794    20054    2.39%   0 /  4 / 619
+    Total                            4 / 30 / 1350
+
+mostly at the read-pin edges of the metric SRAMs (``metric_a_data`` nets).
+The router's overflow removal then moved 48 of 476 trunk nets onto M4 and M5
+(1,256 um on M5, 112 um on M4). With signals kept on M2 to M5 and M6 and M7
+left to the clock, the same first pass had no overflow at all, so that
+setting is now in the flow.
+
+Run cts-3 tried two further changes. The SRAM taps were chosen by a score
+that weighed the tap's lead over the mean latency at 0.5 um a picosecond,
+which put all four metric SRAMs on one delay-buffer net 48 to 92 um away and
+clocked them at 517 to 523 ps against a mean of 365 ps. A second slew repair
+after hold repair split an upper net and moved a subtree by some 200 ps, so
+hold fell to -84.1 ps at SS_aged. The lead now counts 0.1 um a picosecond, and
+the second slew repair comes before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts-1
+     - cts-2
+     - cts-3
+     - full-1
+   * - setup WNS after the tree, SS_aged (ps)
+     - -101.7
+     - -1.0
+     - +0.9
+     - +9.1
+   * - hold WNS after the tree, FF (ps)
+     - +5.4
+     - +7.4
+     - -62.0
+     - +6.8
+   * - ``core_clk`` insertion at SS_aged (ps)
+     - 295 to 464
+     - 284 to 504
+     - 283 to 602
+     - 269 to 484
+   * - SRAM clock pins at SS_aged (ps)
+     - 375 to 398
+     - 350 to 473
+     - 387 to 523
+     - 358 to 378
+   * - clock pins over 45 ps after the tree
+     - 450
+     - 92 (worst 90.4)
+     - 66 (worst 66.9)
+     - 46 (worst 62.4)
+   * - first-pass global route overflow
+     - 1,532
+     - 1,350
+     - 0
+     - removed in one extra iteration
+   * - setup WNS at global route, SS_aged (ps)
+     - -87.3
+     - -12.3
+     - not kept
+     - +0.1
+   * - hold WNS at global route, FF (ps)
+     - -0.6
+     - +2.5
+     - not kept
+     - +9.8
+   * - clock pins over 45 ps at global route
+     - 450
+     - 132 (worst 92.3)
+     - not kept
+     - 95 (worst 56.5)
+   * - clock trunk layer check at global route
+     - 41 of 461 nets off M6 and M7
+     - 48 of 476
+     - not kept
+     - pass, 477 trunk nets
+   * - instances at global route
+     - 85,736
+     - 73,472
+     - not kept
+     - 78,117
+
+Run cts-2's global route also left 1,002 data pins over 70 ps, because slew
+and capacitance had been repaired only on placement estimates. The global
+route stage now repairs slew, capacitance, setup and hold on the routed
+estimates and routes the changes incrementally, and the repair after
+placement keeps a 20% margin. Before the band of the next section was
+added, full-1 reached global route with one data pin over the limit and one
+setup miss of -0.8 ps, both on the end of scan chain 7, which the repair SDC
+times against ``core_clk`` because ``test_mode`` is free there. Neither
+sign-off mode times this path::
+
+    u_lane1.s7_state_metric[153]$_DFF_P_/CLK  401.8
+    ... 13 wire buffers across the die ...
+    scan_out[7] (out)                         866.2 arrival
+                                               -0.8 slack (VIOLATED)
+
+In the final full-1 global route no data pin is over 70 ps and setup is met
+by 0.1 ps.
+
+Run full-1
+----------
+
+Run full-1 is ``make signoff`` in a fresh clone with an empty home folder,
+started with 8 threads. It stopped twice in detailed routing, and each fault was fixed in
+the flow and the run resumed from the stage that changed:
+
+- DRT-0155 at the start of detailed routing: the router takes one layer range
+  for every net, and stopped on a clock guide on M6 when given the global
+  router's signal range of M2 to M5. The route stage now gives it M2 to M7,
+  and the guides keep signals on M2 to M5.
+- DRT-0255 on twelve pins of ``u_lb0`` and ``u_lb1``, one net in each 4 um
+  routing box along the west column's pin edge::
+
+      Failed to find a path between pin u_lb1.u_mem/rd_out[8] and source aps:
+      [ERROR DRT-0255] Maze Route cannot find path of net u_lb1.read_data\[8\]
+          in worker of routeBox ( 15960 0 ) ( 19950 3990 ).
+
+  The global router had run the read nets along the column's 1.08 um halo on
+  M5. Blocking M3 and M5 in the pin-edge halos moved them off it and kept
+  every trunk net on M6 and M7, but the same twelve boxes failed again. The
+  pins are 24 nm squares on M4 at the macro edge, and their M4 exits meet
+  the via stacks that join the row ends' followpins to an M5 strap 1.2 um
+  away, with the end-cap taps beside them. The macro stage now keeps a
+  3.24 um band past each pin edge's end caps free of cells, the global route
+  stage blocks only M5 in the halo, so that a pin can step on M3, and the
+  fill stage removes that blockage. The run was resumed from the macro stage
+  with 10 threads.
+- DPL-0033 in detailed placement, with 660 end caps reported as not placed
+  in rows: the band began 20 nm inside the end caps of the rows to the east
+  of ``u_lb2``, ``u_lb3`` and the lane 0 and 1 metric A macros, whose row
+  starts are snapped to the site grid. The band now starts at the snapped
+  row end, and the run was resumed from the macro stage again.
+- DRT-0255 again, in the same twelve boxes, with the band in place. The
+  source access points of the failing connections lay in the routing cells
+  that overlap the macro's pin edge (for example on the box boundary at
+  x = 19.95 um, 0.9 um inside ``u_lb0``): with M5 blocked in the halo, the
+  global router had moved the nets that run along the edge into those cells,
+  and no via from an M4 pin at the edge reaches M5 over the macro. The M5
+  blockage now reaches one halo width into the macro, and the run was resumed
+  from global route. The outline had meanwhile been fixed in the floorplan
+  script with the same numbers; the floorplan, macro and pin stages were run
+  again by make before the run was stopped, and the later databases, whose
+  inputs had not changed, were kept.
+
+The full-1 column of the table above is from the last resumption, from the
+macro stage on.
+
+The fourth stop ended the session's work on the run. The failing connections
+are the same twelve nets in every attempt, one in each 4 um routing box along
+the west column's pin edge (x from 15.96 to 19.95 um), whatever the global
+router did around them. Their source access points lie 18 nm outside the
+pin edge on one layer or on the box boundary over the macro on another::
+
+    ( 392 348 3 ) (Idx) / ( 19044 3732 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net u_lb1.read_data\[9\]
+        in worker of routeBox ( 15960 0 ) ( 19950 3990 ).
+    ( 462 237 5 ) (Idx) / ( 19950 24528 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net net24902
+        in worker of routeBox ( 15960 23940 ) ( 19950 27930 ).
+
+The same macro turned to MY in the east column, and the metric macros, route
+without a fault. The west column is the only place where ``fakeram_256x64``
+stands in R0, with its pins at x = 19.062 um, between the M3 tracks at
+19.053 and 19.089 um. The east column's pins lie between tracks too (52.497
+and 52.533 um), so the track position alone does not explain the fault. The
+cause is not found. The next step is to read the router's access points for
+these twelve pins in a session on the global route database, before another
+full run.
+
+Not run in full-1: detailed routing to its end, the ECO stage, fill, GDS, the
+hand-off views, the own clock layer check on wires, the SLVT check and scan
+shift simulation on the final database, flat timing, and the whole sign-off
+command. The SLVT and flat timing scripts were seen to fail on bad inputs
+only (``runs/own_checks.rst``).

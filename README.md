@@ -8,61 +8,79 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Placed layout, NUM_CLASSES = 3: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_place.png)
+![Layout after the clock tree, run full-1: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_cts.png)
 
-The layout above is the placed and repaired database of run classes-3-area
-(`runs/classes_trial.rst`). Flip-flops are coloured by unit (ingest purple,
+The layout above is the clock tree database of run full-1
+(`runs/full_pass.rst`). Flip-flops are coloured by unit (ingest purple,
 packet decoder red, decode green, transpose orange, lane 0 blue, lane 1 teal,
 output yellow); logic cells lost their unit names in flat synthesis and are
 not drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement and timing repair are complete at full size. A first clock tree and
-global route (run cts-1, `runs/cts_trial.rst`) reached 0 overflow but misses
-setup by 87 ps at SS_aged, the 45 ps clock slew limit and the clock trunk
-layer rule. Detailed routing, GDS and the whole sign-off run have not been
-run yet, and the RTL is not frozen.
+The design is **not signed off**. The RTL is frozen (see below). The flow is
+written from a clean checkout through the clock tree, global and detailed
+routing, an ECO stage, fill and GDS to the hand-off views, the own checks and
+the sign-off command (`make signoff`). Run full-1, the first such run, reached
+global route with setup and hold met and stopped in detailed routing
+(`runs/full_pass.rst`), so the stages after it and the sign-off command have
+not run on this design yet.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, run function |
-| bench runs on the RTL | 12 of 12 pass | run function |
-| coverage, 90% of lines and branches | 97.3% and 99.2% | run function |
+| bench runs on the RTL | 12 of 12 pass | run function, and CI |
+| coverage, 90% of lines and branches | 97.3% and 99.2% | run function, and CI |
 | mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | run function |
 | latency from stage 0 to the LLR port, at most 12 cycles | 11 | `tests/latency` |
 | no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
 | metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
 | one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
-| placed setup within 5% of the period on SS_aged (trial netlist) | +3.8 ps (+62.1 ps register to register), ideal clocks | classes-3-area |
-| planned size about 48,000 instances | 59,584 with `NUM_CLASSES` = 3 (83,180 with 4 and a delay-only mapping) | classes-3-area, classes-4 |
-| die 1.5:1 at 52% starting utilization | 226.53 x 151.74 um, 52.0% at the floorplan | classes-3-area |
-| SLVT at most 28% of instances | 0.1% | classes-3-area |
-| setup on aged views, hold on fresh views, both modes | not met at global route: setup -87.3 ps SS_aged, hold -0.6 ps FF (func repair SDC only) | cts-1 |
-| slew 70 ps data, 45 ps clock | not met at placement (four pins at 70.31 ps) | classes-3-area |
-| clock trunks on M6 and M7 only | not met at global route (41 of 461 trunk nets partly on M4 and M5) | cts-1 |
+| setup on aged views, hold on fresh views, both modes | +0.1 ps setup at SS_aged, +9.8 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-1 |
+| slew 70 ps on data nets | met at global route (0 pins over) | full-1 |
+| slew 45 ps on clock nets | not met: 95 clock pins at 45 to 56.5 ps at global route | full-1 |
+| clock trunks on M6 and M7 only | met on the global route guides (own check, 477 trunk nets); not yet on wires | full-1 |
+| SLVT at most 28% of instances | 0.7% of 78,117 instances at global route | full-1 |
+| planned size about 48,000 instances | 59,584 placed, 78,117 after the tree and repairs | classes-3-area, full-1 |
+| die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
+| detailed routing, DRC, LVS, antennas | not reached: detailed routing stops on twelve pins of the west line-buffer column (DRT-0255) | full-1 |
 | static IR drop 2% per rail | not run | |
-| signals on M1 to M7, M8 and M9 for power | set in the flow, not checked on a routed database | |
+| signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
 What is closed and what is open:
 
 - Closed: the interface and the specification, the reference model and its
   vectors, the RTL of every unit at full size, the top-level testbench (twelve
   runs, all passing in `signoff run --only lock,design,bench`), mutants and
-  coverage on the RTL, the latency and four-state tests, and the flow through
-  placement and repair with its own floorplan and scan check.
-- Open: clock tree, routing, GDS, the whole sign-off run in both modes at
-  every corner, RTL freeze and the outline fixed at freeze. The scan shift
-  simulation (`tests/scan`) passes on the placed database, not yet on a final
-  one. `doc/design_review.rst` lists each review finding with its test and
-  status.
+  coverage on the RTL, the latency and four-state tests, and the flow stages
+  from synthesis to the hand-off views with their own floorplan, scan, clock
+  layer, SLVT and flat timing checks.
+- Open: detailed routing, which stops on DRT-0255 at twelve pins of the
+  west line-buffer column (`runs/full_pass.rst` gives the four attempts), and
+  so fill, GDS, the hand-off views, the ECO stage on a routed database, the
+  flat timing and scan shift checks on the final netlist, power and IR drop,
+  and the whole sign-off run in both modes at every corner. No
+  `signoff/pending` list exists yet, because no whole run has given a
+  verdict. Review rows 5 and 7 wait for that run. `doc/design_review.rst` lists each review finding with its
+  test and status.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count), judged unreachable in
   functional mode by reasoning only (`runs/function_run.rst`). The front unit
   test does not reach three reset hazards that need metastability or a window
   near 1 ns; they were covered by reasoning. The planned size of about 48,000
-  instances is exceeded by a quarter (`runs/classes_trial.rst`).
+  instances is exceeded by more than half after layout (clock tree, hold and
+  repair buffers), and by a quarter before it (`runs/classes_trial.rst`).
+  The clock tree's skew of about 190 ps at SS_aged is met by hold repair and
+  not by the tree.
+
+## RTL freeze
+
+The RTL is frozen at commit `eed94fd`, the last commit that changed `rtl/`.
+The outline derived from that netlist (core 224.37 x 149.58 um, die
+226.53 x 151.74 um) is now fixed in `flow/openroad/floorplan.tcl`. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+named with it in the commit and in `doc/design_review.rst`. Coverage (90% of
+lines and branches) and mutants run in CI on every change.
 
 ## Layout of the repository
 
@@ -93,10 +111,32 @@ Make the build folder a link to a cache folder, then run the stages:
     ln -s /var/cache/scone_sdm/build build
     make repair THREADS=8          # tech, synth, floorplan, pdn, scan, place, repair
     make check                     # floorplan and scan targets on the placed database
-    make picture
+    make final THREADS=8           # clock tree, global and detailed route, ECO, fill, GDS
+    make views                     # hand-off views in build/views
+    make signoff THREADS=8         # everything above, the own checks and the sign-off command
 
 A stage is rerun only when the content of its inputs changes. The technology
 set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
+
+| target | stage script | database or result |
+|---|---|---|
+| `tech` | `scripts/setup_tech.py` | SS_aged Liberty, view lists |
+| `synth` | `flow/synth.tcl` | `build/synth/scone_sdm.v` |
+| `floorplan` | `floorplan.tcl`, `macros.tcl`, `pins.tcl` | `2_floorplan.odb` to `2_pins.odb` |
+| `pdn`, `scan` | `pdn.tcl`, `scan.tcl` | `2_pdn.odb`, `2_scan.odb` |
+| `place`, `repair` | `place.tcl`, `repair.tcl` | `3_place.odb`, `3_repair.odb` |
+| `cts` | `cts.tcl` | `4_cts.odb` |
+| `grt` | `grt.tcl` | `5_grt.odb` |
+| `route` | `route.tcl` | `6_route.odb` |
+| `eco` | `eco.tcl` | `6_eco.odb` (the routed database again when nothing is left to repair) |
+| `final` | `fill.tcl`, `scripts/stream_gds.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds` |
+| `views` | `views.tcl` | LEF, Liberty for SS_aged, SS, TT and FF, netlist, SPEF, SDC, GDS and the set-up script |
+| `signoff` | `scripts/run_signoff.sh` | own checks and `signoff run signoff/scone_sdm.toml` |
+
+The stage scripts are in `flow/openroad` and write to `build/pnr`. The
+timing views are written one corner a session, from the functional SDC
+without its port driver, because `write_timing_model` counts a driving cell
+into every arc and the integration adds its own.
 
 ## Testing
 
