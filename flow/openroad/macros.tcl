@@ -55,6 +55,7 @@ proc macro_height {inst} {
 
 # Place one macro by its lower-left corner
 proc put_macro {inst x y orient} {
+    $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -72,10 +73,54 @@ set lb_height [macro_height $line_buffer(0)]
 set west_x [snap_up [expr {$core_x0 + round(0.08 * $core_width)}] $core_x0 $site]
 set east_x [snap_up [expr {$west_x + $lb_width}] $core_x0 $site]
 set north_y [snap_down [expr {$core_y1 - $lb_height}] $core_y0 $row]
-put_macro $line_buffer(0) $west_x $north_y R0
-put_macro $line_buffer(1) $west_x $core_y0 R0
-put_macro $line_buffer(2) $east_x $north_y MY
-put_macro $line_buffer(3) $east_x $core_y0 MY
+
+# Count the signal pins of a macro that no M3 track passes through
+proc pins_off_track {inst} {
+    set block [ord::get_db_block]
+    set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
+    set off 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set hit 0
+        foreach x $tracks {
+            if {$x >= [$box xMin] && $x <= [$box xMax]} {
+                set hit 1
+                break
+            }
+        }
+        if {!$hit} {
+            incr off
+        }
+    }
+    return $off
+}
+
+# Shift both columns a site at a time until M3 tracks cross their pins
+# The pins are 24 nm squares at the macro edge. With no M3 track through
+# them, the detailed router found no path from some pins of the west column
+# (run full-1), and one site further east it found one for all.
+for {set step 0} {$step < 4} {incr step} {
+    set column_x [expr {$west_x + $step * $site}]
+    set column_east_x [snap_up [expr {$column_x + $lb_width}] $core_x0 $site]
+    put_macro $line_buffer(0) $column_x $north_y R0
+    put_macro $line_buffer(1) $column_x $core_y0 R0
+    put_macro $line_buffer(2) $column_east_x $north_y MY
+    put_macro $line_buffer(3) $column_east_x $core_y0 MY
+    set off 0
+    foreach index {0 1 2 3} {
+        incr off [pins_off_track $line_buffer($index)]
+    }
+    log_step "line-buffer columns $step sites east: $off pins off the M3 tracks"
+    if {$off == 0} {
+        break
+    }
+}
+if {$off > 0} {
+    error "no column position within four sites puts every line-buffer pin on an M3 track"
+}
 
 # Metric macros
 # Lane 0 is flush with the north edge and lane 1 with the south edge. Metric A
