@@ -183,11 +183,11 @@ the flow and the run resumed from the stage that changed:
 The full-1 column of the table above is from the last resumption, from the
 macro stage on.
 
-The fourth stop ended the session's work on the run. The failing connections
-are the same twelve nets in every attempt, one in each 4 um routing box along
-the west column's pin edge (x from 15.96 to 19.95 um), whatever the global
-router did around them. Their source access points lie 18 nm outside the
-pin edge on one layer or on the box boundary over the macro on another::
+At the fourth stop the failing connections were the same twelve nets as in
+every attempt before, one in each 4 um routing box along the west column's pin
+edge (x from 15.96 to 19.95 um), whatever the global router did around them.
+Their source access points lie 18 nm outside the pin edge on one layer or on
+the box boundary over the macro on another::
 
     ( 392 348 3 ) (Idx) / ( 19044 3732 ) (coords)
     [ERROR DRT-0255] Maze Route cannot find path of net u_lb1.read_data\[9\]
@@ -198,15 +198,21 @@ pin edge on one layer or on the box boundary over the macro on another::
 
 The same macro turned to MY in the east column, and the metric macros, route
 without a fault. The west column is the only place where ``fakeram_256x64``
-stands in R0, with its pins at x = 19.062 um, between the M3 tracks at
-19.053 and 19.089 um. The east column's pins lie between tracks too (52.497
-and 52.533 um), so the track position alone does not explain the fault. The
-cause is not found. The next step is to read the router's access points for
-these twelve pins in a session on the global route database, before another
-full run.
+stands in R0, with its 24 nm pins at x = 19.062 um, between the M3 tracks at
+19.053 and 19.089 um. The east column's pins also lie between tracks (52.497
+and 52.533 um), so trial exp7 tested the track position directly: on
+full-1's global route database the four line buffers were moved one site
+(54 nm) east, which puts an M3 track through every pin of both columns, and
+the detailed router was run to its first iteration. It passed the point at
+which every full-1 attempt had stopped, and reached 50% of its first
+iteration with no DRT-0255 before it was stopped to free the cores. The
+macro stage now steps both columns a site at a time until no line-buffer pin
+is off the M3 tracks (one site here), and full-1 was resumed from the macro
+stage with 8 threads.
 
 Not run in full-1: detailed routing to its end, the ECO stage, fill, GDS, the
 hand-off views, the own clock layer check on wires, the SLVT check and scan
 shift simulation on the final database, flat timing, and the whole sign-off
 command. The SLVT and flat timing scripts were seen to fail on bad inputs
 only (``runs/own_checks.rst``).
+

@@ -43,7 +43,7 @@ not run on this design yet.
 | SLVT at most 28% of instances | 0.7% of 78,117 instances at global route | full-1 |
 | planned size about 48,000 instances | 59,584 placed, 78,117 after the tree and repairs | classes-3-area, full-1 |
 | die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
-| detailed routing, DRC, LVS, antennas | not reached: detailed routing stops on twelve pins of the west line-buffer column (DRT-0255) | full-1 |
+| detailed routing, DRC, LVS, antennas | not reached: detailed routing stopped on twelve pins of the west line-buffer column (DRT-0255); the fix has not yet run to the end | full-1, exp7 |
 | static IR drop 2% per rail | not run | |
 | signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
@@ -53,11 +53,15 @@ What is closed and what is open:
   vectors, the RTL of every unit at full size, the top-level testbench (twelve
   runs, all passing in `signoff run --only lock,design,bench`), mutants and
   coverage on the RTL, the latency and four-state tests, and the flow stages
-  from synthesis to the hand-off views with their own floorplan, scan, clock
-  layer, SLVT and flat timing checks.
-- Open: detailed routing, which stops on DRT-0255 at twelve pins of the
-  west line-buffer column (`runs/full_pass.rst` gives the four attempts), and
-  so fill, GDS, the hand-off views, the ECO stage on a routed database, the
+  from synthesis to global route with their own floorplan, scan and clock
+  layer checks. The later stages (detailed route, ECO, fill, GDS, views) and
+  the SLVT and flat timing scripts are written but have not run to their end
+  on this design.
+- Open: detailed routing, which stopped on DRT-0255 at twelve pins of the
+  west line-buffer column in four attempts (`runs/full_pass.rst`). Moving
+  the line buffers one site east, so that an M3 track crosses every pin, got
+  past that point in a trial and is now in the macro stage, but no run with
+  it has finished detailed routing. Hence also open: fill, GDS, the hand-off views, the ECO stage on a routed database, the
   flat timing and scan shift checks on the final netlist, power and IR drop,
   and the whole sign-off run in both modes at every corner. No
   `signoff/pending` list exists yet, because no whole run has given a
