@@ -210,6 +210,52 @@ macro stage now steps both columns a site at a time until no line-buffer pin
 is off the M3 tracks (one site here), and full-1 was resumed from the macro
 stage with 8 threads.
 
+The last resumption, from the macro stage with the columns shifted, was
+placed afresh and gave these figures, which the README's table takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - at global route
+   * - setup WNS, SS_aged (ps)
+     - -0.5
+     - +2.0
+   * - hold WNS, FF (ps)
+     - +5.1
+     - +9.5
+   * - overflow
+     -
+     - 0
+   * - clock pins over 45 ps (worst)
+     - 91 (96.8 ps)
+     - 184 (87.5 ps)
+   * - ``core_clk`` insertion at SS_aged (ps)
+     - 291 to 477
+     -
+   * - SRAM clock pins at SS_aged (ps)
+     - 354 to 407
+     -
+   * - instances
+     -
+     - 77,606, 0.6% SLVT
+   * - clock trunk layer check (own, on guides)
+     -
+     - pass
+
+The clock slew is worse than in the attempt before: a leaf net of lane 1's
+stage 7 registers reads 87.5 ps at global route, so clock pins are over the
+data limit of 70 ps as well. The clock slew repair runs before hold repair
+and legalization in the clock tree stage, and not after global route (a trial
+there stopped on EST-0104 and, placed last, did not lower the count), so the
+ECO stage's sizing is the remaining step for these pins.
+
+In this last resumption the detailed router finished pin access and passed
+20% of its first iteration with no DRT-0255 (every earlier attempt had
+stopped before 10%). The run was then stopped, unfinished, because the
+working session ended.
+
 Not run in full-1: detailed routing to its end, the ECO stage, fill, GDS, the
 hand-off views, the own clock layer check on wires, the SLVT check and scan
 shift simulation on the final database, flat timing, and the whole sign-off

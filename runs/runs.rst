@@ -95,12 +95,12 @@ named in the last column.
      - 226.53 x 151.74
      - ``full_pass.rst``
    * - full-1 (``make signoff``)
-     - global route; detailed route stopped (DRT-0255)
-     - +0.1
+     - global route; detailed route stopped four times, the fifth not finished
+     - +2.0
      - 0
-     - +9.8 (FF)
+     - +9.5 (FF)
      - 0
      - not reached
-     - 78,117
+     - 77,606
      - 226.53 x 151.74, 52.0%
      - ``full_pass.rst``

@@ -36,12 +36,12 @@ not run on this design yet.
 | no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
 | metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
 | one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
-| setup on aged views, hold on fresh views, both modes | +0.1 ps setup at SS_aged, +9.8 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-1 |
-| slew 70 ps on data nets | met at global route (0 pins over) | full-1 |
-| slew 45 ps on clock nets | not met: 95 clock pins at 45 to 56.5 ps at global route | full-1 |
-| clock trunks on M6 and M7 only | met on the global route guides (own check, 477 trunk nets); not yet on wires | full-1 |
-| SLVT at most 28% of instances | 0.7% of 78,117 instances at global route | full-1 |
-| planned size about 48,000 instances | 59,584 placed, 78,117 after the tree and repairs | classes-3-area, full-1 |
+| setup on aged views, hold on fresh views, both modes | +2.0 ps setup at SS_aged, +9.5 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-1 |
+| slew 70 ps on data nets | met on data nets at global route; 24 clock pins of one leaf net over 70 ps | full-1 |
+| slew 45 ps on clock nets | not met: 184 clock pins at 45 to 87.5 ps at global route | full-1 |
+| clock trunks on M6 and M7 only | met on the global route guides (own check); not yet on wires | full-1 |
+| SLVT at most 28% of instances | 0.6% of 77,606 instances at global route | full-1 |
+| planned size about 48,000 instances | 59,584 placed, 77,606 after the tree and repairs | classes-3-area, full-1 |
 | die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
 | detailed routing, DRC, LVS, antennas | not reached: detailed routing stopped on twelve pins of the west line-buffer column (DRT-0255); the fix has not yet run to the end | full-1, exp7 |
 | static IR drop 2% per rail | not run | |
@@ -60,8 +60,8 @@ What is closed and what is open:
 - Open: detailed routing, which stopped on DRT-0255 at twelve pins of the
   west line-buffer column in four attempts (`runs/full_pass.rst`). Moving
   the line buffers one site east, so that an M3 track crosses every pin, got
-  past that point in a trial and is now in the macro stage, but no run with
-  it has finished detailed routing. Hence also open: fill, GDS, the hand-off views, the ECO stage on a routed database, the
+  past that point in a trial and in the last resumption of full-1, and is now
+  in the macro stage, but no run with it has finished detailed routing. Hence also open: fill, GDS, the hand-off views, the ECO stage on a routed database, the
   flat timing and scan shift checks on the final netlist, power and IR drop,
   and the whole sign-off run in both modes at every corner. No
   `signoff/pending` list exists yet, because no whole run has given a
