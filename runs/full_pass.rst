@@ -139,8 +139,9 @@ Run full-1
 ----------
 
 Run full-1 is ``make signoff`` in a fresh clone with an empty home folder,
-started with 8 threads. It stopped twice in detailed routing, and each fault was fixed in
-the flow and the run resumed from the stage that changed:
+started with 8 threads. It stopped six times, five times in detailed routing
+and once in detailed placement, and each fault was fixed in the flow and the
+run resumed from the stage that changed:
 
 - DRT-0155 at the start of detailed routing: the router takes one layer range
   for every net, and stopped on a clock guide on M6 when given the global

@@ -95,7 +95,7 @@ named in the last column.
      - 226.53 x 151.74
      - ``full_pass.rst``
    * - full-1 (``make signoff``)
-     - global route; detailed route stopped four times, the fifth not finished
+     - global route; detailed route stopped five times, the sixth attempt not finished
      - +2.0
      - 0
      - +9.5 (FF)

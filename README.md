@@ -58,7 +58,7 @@ What is closed and what is open:
   the SLVT and flat timing scripts are written but have not run to their end
   on this design.
 - Open: detailed routing, which stopped on DRT-0255 at twelve pins of the
-  west line-buffer column in four attempts (`runs/full_pass.rst`). Moving
+  west line-buffer column four times (`runs/full_pass.rst`). Moving
   the line buffers one site east, so that an M3 track crosses every pin, got
   past that point in a trial and in the last resumption of full-1, and is now
   in the macro stage, but no run with it has finished detailed routing. Hence also open: fill, GDS, the hand-off views, the ECO stage on a routed database, the
