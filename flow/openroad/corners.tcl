@@ -175,10 +175,17 @@ proc clock_slew_violators {} {
         if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
             continue
         }
-        if {$name in {core_clk buf_clk}} {
+        if {[$block findBTerm $name] ne "NULL"} {
             continue
         }
-        set iterm [$block findITerm $name]
+        # The report prints bus bits unescaped, so the pin is found through
+        # the timer: findITerm misses every register whose name has a
+        # bracket, and a repair that took it would skip most leaf pins.
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            error "clock slew: no pin $name in the design"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
             continue
         }
