@@ -71,56 +71,70 @@ proc put_macro {inst x y orient} {
 set lb_width [macro_width $line_buffer(0)]
 set lb_height [macro_height $line_buffer(0)]
 set west_x [snap_up [expr {$core_x0 + round(0.08 * $core_width)}] $core_x0 $site]
-set east_x [snap_up [expr {$west_x + $lb_width}] $core_x0 $site]
 set north_y [snap_down [expr {$core_y1 - $lb_height}] $core_y0 $row]
 
-# Count the signal pins of a macro that no M3 track passes through
-proc pins_off_track {inst} {
+# Count the signal pins of a macro that the detailed router may not leave
+# A pin counts when no M3 track passes through it, or when an M5 track runs
+# strictly inside it.
+proc track_coords {layer_name} {
     set block [ord::get_db_block]
-    set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
+    return [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]] getGridX]
+}
+proc pins_off_track {inst} {
+    set m3_tracks [track_coords M3]
+    set m5_tracks [track_coords M5]
     set off 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         set box [$iterm getBBox]
-        set hit 0
-        foreach x $tracks {
+        set m3_hit 0
+        foreach x $m3_tracks {
             if {$x >= [$box xMin] && $x <= [$box xMax]} {
-                set hit 1
+                set m3_hit 1
                 break
             }
         }
-        if {!$hit} {
+        set m5_inside 0
+        foreach x $m5_tracks {
+            if {$x > [$box xMin] && $x < [$box xMax]} {
+                set m5_inside 1
+                break
+            }
+        }
+        if {!$m3_hit || $m5_inside} {
             incr off
         }
     }
     return $off
 }
 
-# Shift both columns a site at a time until M3 tracks cross their pins
-# The pins are 24 nm squares at the macro edge. With no M3 track through
-# them, the detailed router found no path from some pins of the west column
-# (run full-1), and one site further east it found one for all.
-for {set step 0} {$step < 4} {incr step} {
-    set column_x [expr {$west_x + $step * $site}]
-    set column_east_x [snap_up [expr {$column_x + $lb_width}] $core_x0 $site]
-    put_macro $line_buffer(0) $column_x $north_y R0
-    put_macro $line_buffer(1) $column_x $core_y0 R0
-    put_macro $line_buffer(2) $column_east_x $north_y MY
-    put_macro $line_buffer(3) $column_east_x $core_y0 MY
-    set off 0
-    foreach index {0 1 2 3} {
-        incr off [pins_off_track $line_buffer($index)]
+# Step each column a site at a time until its pins sit well on the tracks
+# The pins are 24 nm squares at the macro edge. The detailed router found no
+# path from the pins of a column in every routing box along its edge when no
+# M3 track crossed them (west column at 19.062 um, run full-1) and when an M5
+# track ran 4 nm inside them (east column edge at 52.576 um, full-1 resumed).
+# The west column at 19.116 um, with an M3 track through the pins and an M5
+# track on the macro edge, routed. The east column starts where the west one
+# ends, since the two stand back to back.
+proc place_column {insts x0 orient} {
+    global site north_y core_y0
+    for {set step 0} {$step < 8} {incr step} {
+        set x [expr {$x0 + $step * $site}]
+        put_macro [lindex $insts 0] $x $north_y $orient
+        put_macro [lindex $insts 1] $x $core_y0 $orient
+        set off [expr {[pins_off_track [lindex $insts 0]] + [pins_off_track [lindex $insts 1]]}]
+        log_step "column of [[lindex $insts 0] getName] $step sites east: $off pins off the tracks"
+        if {$off == 0} {
+            return $x
+        }
     }
-    log_step "line-buffer columns $step sites east: $off pins off the M3 tracks"
-    if {$off == 0} {
-        break
-    }
+    error "no position within eight sites puts the pins of [lindex $insts 0] on the tracks"
 }
-if {$off > 0} {
-    error "no column position within four sites puts every line-buffer pin on an M3 track"
-}
+set column_x [place_column [list $line_buffer(0) $line_buffer(1)] $west_x R0]
+set east_x [snap_up [expr {$column_x + $lb_width}] $core_x0 $site]
+place_column [list $line_buffer(2) $line_buffer(3)] $east_x MY
 
 # Metric macros
 # Lane 0 is flush with the north edge and lane 1 with the south edge. Metric A
