@@ -270,10 +270,15 @@ columns back to back beside it. The west column (``LB0``, ``LB1``, planes 0 to
 7) keeps orientation R0, so its pins face the ingest band that writes it, and
 the east column (``LB2``, ``LB3``, planes 8 to 15) is mirrored (MY), so its
 pins face the transpose. Only 16 bits per cycle cross between the columns.
-Both columns are moved east a site at a time until an M3 track passes through
-every line-buffer pin (one site in this floorplan), because the detailed
-router found no path from some of the 24 nm pins of the west column while
-they lay between tracks.
+Each column is moved east a site at a time until an M3 track passes through
+every one of its pins and no M5 track runs through one or along its edge
+(three sites for the west column, to 19.224 um, and two for the east one, to
+36.072 um, in this floorplan, which leaves 0.128 um between the columns'
+backs). The detailed router found no path from the 24 nm pins of a column in
+every routing box along its edge both while they lay between M3 tracks and
+while an M5 track ran a few nanometres inside them, and with an M5 track on
+the macro edge its connectivity check found a pin untouched by the via that
+reached it there.
 Each lane's metric macros sit flush with the north (lane 0) or south (lane 1)
 core edge, A from 40% of the core width and B ending 8% short of the east
 edge, with their pin edges facing each other across the lane's logic. Lane 1

@@ -75,7 +75,7 @@ set north_y [snap_down [expr {$core_y1 - $lb_height}] $core_y0 $row]
 
 # Count the signal pins of a macro that the detailed router may not leave
 # A pin counts when no M3 track passes through it, or when an M5 track runs
-# strictly inside it.
+# through it or along its edge.
 proc track_coords {layer_name} {
     set block [ord::get_db_block]
     return [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]] getGridX]
@@ -98,7 +98,7 @@ proc pins_off_track {inst} {
         }
         set m5_inside 0
         foreach x $m5_tracks {
-            if {$x > [$box xMin] && $x < [$box xMax]} {
+            if {$x >= [$box xMin] && $x <= [$box xMax]} {
                 set m5_inside 1
                 break
             }
@@ -115,9 +115,11 @@ proc pins_off_track {inst} {
 # path from the pins of a column in every routing box along its edge when no
 # M3 track crossed them (west column at 19.062 um, run full-1) and when an M5
 # track ran 4 nm inside them (east column edge at 52.576 um, full-1 resumed).
-# The west column at 19.116 um, with an M3 track through the pins and an M5
-# track on the macro edge, routed. The east column starts where the west one
-# ends, since the two stand back to back.
+# With the west column at 19.116 um, where an M5 track runs along the macro
+# edge, the router reached its pins by a via on that edge, and its
+# connectivity check then found the pin untouched (DRT-0206, run full-2).
+# The east column starts where the west one ends, since the two stand back
+# to back.
 proc place_column {insts x0 orient} {
     global site north_y core_y0
     for {set step 0} {$step < 8} {incr step} {
