@@ -278,7 +278,12 @@ backs). The detailed router found no path from the 24 nm pins of a column in
 every routing box along its edge both while they lay between M3 tracks and
 while an M5 track ran a few nanometres inside them, and with an M5 track on
 the macro edge its connectivity check found a pin untouched by the via that
-reached it there.
+reached it there. The south line buffers are the mirror of the north ones
+(``LB1`` MX, ``LB3`` R180), as lane 1 is of lane 0: unmirrored, pin
+``wd_in[13]`` crosses y = 23.94 um, a boundary of the detailed router's
+boxes (seven 0.57 um routing cells), and the router's connectivity check
+counted that pin untouched. The macro stage stops if any line-buffer pin
+crosses such a boundary.
 Each lane's metric macros sit flush with the north (lane 0) or south (lane 1)
 core edge, A from 40% of the core width and B ending 8% short of the east
 edge, with their pin edges facing each other across the lane's logic. Lane 1

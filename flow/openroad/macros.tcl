@@ -53,6 +53,10 @@ proc macro_height {inst} {
     return [[$inst getMaster] getHeight]
 }
 
+# The detailed router's boxes in its first iteration: seven routing cells of
+# 0.57 um, the global router's cell on this kit
+set router_box_pitch 3.99
+
 # Place one macro by its lower-left corner
 proc put_macro {inst x y orient} {
     $inst setPlacementStatus PLACED
@@ -120,12 +124,12 @@ proc pins_off_track {inst} {
 # connectivity check then found the pin untouched (DRT-0206, run full-2).
 # The east column starts where the west one ends, since the two stand back
 # to back.
-proc place_column {insts x0 orient} {
+proc place_column {insts x0 north_orient south_orient} {
     global site north_y core_y0
     for {set step 0} {$step < 8} {incr step} {
         set x [expr {$x0 + $step * $site}]
-        put_macro [lindex $insts 0] $x $north_y $orient
-        put_macro [lindex $insts 1] $x $core_y0 $orient
+        put_macro [lindex $insts 0] $x $north_y $north_orient
+        put_macro [lindex $insts 1] $x $core_y0 $south_orient
         set off [expr {[pins_off_track [lindex $insts 0]] + [pins_off_track [lindex $insts 1]]}]
         log_step "column of [[lindex $insts 0] getName] $step sites east: $off pins off the tracks"
         if {$off == 0} {
@@ -134,9 +138,35 @@ proc place_column {insts x0 orient} {
     }
     error "no position within eight sites puts the pins of [lindex $insts 0] on the tracks"
 }
-set column_x [place_column [list $line_buffer(0) $line_buffer(1)] $west_x R0]
+# The south row is the mirror of the north row, as in the lanes. Unmirrored,
+# the south line buffers put pin wd_in[13] across y = 23.94 um, a boundary of
+# the detailed router's boxes, and the router's connectivity check then
+# counted that pin untouched by its route (DRT-0206, runs full-2 and full-3).
+set column_x [place_column [list $line_buffer(0) $line_buffer(1)] $west_x R0 MX]
 set east_x [snap_up [expr {$column_x + $lb_width}] $core_x0 $site]
-place_column [list $line_buffer(2) $line_buffer(3)] $east_x MY
+place_column [list $line_buffer(2) $line_buffer(3)] $east_x MY R180
+
+# Check that no line-buffer pin crosses a boundary of the router's boxes
+# The detailed router works in boxes of seven 0.57 um routing cells from the
+# die origin in its first iteration.
+set router_box [expr {round($router_box_pitch * $dbu)}]
+set crossing {}
+foreach index {0 1 2 3} {
+    foreach iterm [$line_buffer($index) getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set line [expr {([$box yMax] / $router_box) * $router_box}]
+        if {$line >= [$box yMin]} {
+            lappend crossing "[$line_buffer($index) getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $crossing] > 0} {
+    error "line-buffer pins across a boundary of the router's boxes: $crossing"
+}
+log_step "no line-buffer pin crosses a boundary of the router's boxes"
 
 # Metric macros
 # Lane 0 is flush with the north edge and lane 1 with the south edge. Metric A
