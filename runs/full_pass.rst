@@ -257,9 +257,139 @@ In this last resumption the detailed router finished pin access and passed
 stopped before 10%). The run was then stopped, unfinished, because the
 working session ended.
 
+In the next working session full-1 was resumed once more from the route stage
+on the same databases (8 threads). Pin access took 10 minutes, and the first
+iteration stopped at 55%, 25 minutes into the stage, with DRT-0255 on 15 nets,
+one in every other routing box along the east column's pin edge (x from
+51.87 to 55.86 um), in ``u_lb2`` and ``u_lb3``::
+
+    Failed to find a path between pin u_lb3.u_mem/rd_out[8] and source aps:
+    ( 220 370 2 ) (Idx) / ( 52713 3990 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net u_lb3.read_data\[8\]
+        in worker of routeBox ( 51870 0 ) ( 55860 3990 ).
+
+The earlier stops had all come before 10%, in the first set of routing boxes,
+so the east column had not been reached in them. Its pins lie from 52.552 to
+52.576 um, with an M3 track at 52.569 um and an M5 track at 52.572 um, 4 nm
+inside the macro edge. The west column at its failing position (pins from
+19.062 to 19.086 um) had an M5 track 6 nm inside its edge, and at 19.116 um,
+where it routes, the M5 track lies on the macro edge. The global routes of
+the failing nets also show how the pin edge is used: ``u_lb3.read_data[8]``
+runs 50 um north on M3 in the routing cells that overlap the macro edge, and
+the net of ``wd_in[51]``, driven by a repair buffer north of the macro,
+crosses the macro on M6 and M7 and drops through M5 in the blocked halo.
+
+Trial exp8 repeated the clock tree and global route stages of full-1 (4
+threads) with the clock slew repair mended: it had looked its pins up with
+``findITerm``, which misses every register whose name holds a bracket, so it
+had seen 47 of the 184 clock pins over 45 ps at global route. With the pins
+found through the timer the tree stage left 6 clock pins over 45 ps (worst
+47.6 ps; full-1 91 and 96.8 ps), and global route 111 (worst 57.8 ps; full-1
+184 and 87.5 ps), with setup +0.6 ps at SS_aged, hold +10.0 ps at FF and no
+overflow.
+
+Trial exp9 moved ``u_lb2`` and ``u_lb3`` four sites (0.216 um) east on
+full-1's global route database, with their M5 blockages, which puts an M3
+track 7 nm inside their edge and no M5 track inside their pins, and ran the
+detailed router for its first iteration only (``-droute_end_iter 1``, 8
+threads). The iteration passed the east column with no DRT-0255 and ended
+with 24,542 markers after 19.6 minutes. The post-processing that follows it
+then stopped on one net (DRT-0206, ``net25119``, from a repair buffer at
+x = 57.2 um to a west-column pin at 19.116 um): with global routes made
+before the move and one iteration in place of the router's full schedule,
+this trial does not show whether a full run meets it, and it is listed as
+open until a full run has passed that point.
+
+The macro stage now places each column by its own fit: a site at a time
+until an M3 track crosses every pin of the column and no M5 track runs
+inside one, which keeps the west column at 19.116 um and moves the east
+column to 36.072 um.
+
 Not run in full-1: detailed routing to its end, the ECO stage, fill, GDS, the
 hand-off views, the own clock layer check on wires, the SLVT check and scan
 shift simulation on the final database, flat timing, and the whole sign-off
 command. The SLVT and flat timing scripts were seen to fail on bad inputs
 only (``runs/own_checks.rst``).
 
+
+Run full-2
+----------
+
+Run full-2 is ``make signoff`` in the clean clone of full-1, resumed from the
+macro stage with the clock slew repair mended and each line-buffer column
+placed by its own fit (west column at 19.116 um, east column at 36.072 um),
+8 threads. The floorplan database of full-1 was kept, since its inputs had
+not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - at global route
+   * - setup WNS, SS_aged (ps)
+     - -1.5
+     - +0.6
+   * - hold WNS, FF (ps)
+     - +2.8
+     - +9.8
+   * - overflow
+     -
+     - 0
+   * - clock pins over 45 ps (worst)
+     - 9 (49.6 ps)
+     - 75 (62.2 ps)
+   * - ``core_clk`` mean register latency at SS_aged (ps)
+     - 359.5
+     -
+   * - SRAM clock pins at SS_aged (ps)
+     - 339 to 387
+     -
+   * - instances
+     - 79,423
+     - 79,739, 0.7% SLVT
+
+Detailed routing finished pin access and its first iteration with no
+DRT-0255, the east column included, and 23,420 markers after 27 minutes.
+The connectivity check that follows the iteration then stopped the router::
+
+    Error: net24937 1 pin not visited #guides = 16
+    [ERROR DRT-0206] checkConnectivity error.
+
+``net24937`` runs from a repair buffer at x = 58.3 um across both columns on
+M6 to ``u_lb1.u_mem/wd_in[13]`` and ends in a V4 via centred at
+(19.116, 23.940) um, on the macro edge, where an M5 track runs along the
+west column's pins. The via's M4 enclosure overlaps the pin, but the check
+found the pin untouched, as it had for one net of trial exp9 at the same
+column position. The macro stage now keeps M5 tracks off the pins' edges as
+well, which moves the west column to 19.224 um (an M3 track 9 nm inside the
+edge, the nearest M5 tracks 12 nm outside each end of the pin); the east
+column stays at 36.072 um.
+
+Run full-3
+----------
+
+Run full-3 resumed the same clean clone from the macro stage with the west
+column at 19.224 um. At global route: setup +0.6 ps at SS_aged, hold
++9.8 ps at FF, no overflow. Detailed routing again passed its first
+iteration with no DRT-0255 (26 minutes, 23,443 markers in trial exp10, the
+same in full-3) and stopped in the same connectivity check on the same pin,
+``u_lb1.u_mem/wd_in[13]``, now through a via 12 nm outside it at
+(19.212, 23.940) um. Trial exp10 (the west column moved two sites east on
+full-2's global route database) had shown the same. The via's position was
+therefore not the cause. What the failing pin has that no other has: it
+spans y = 23.928 to 23.952 um, across y = 23.940 um, a boundary of the
+detailed router's boxes (seven routing cells of 0.57 um, 3.99 um), and its
+net arrives from M6 over the macros. Trial exp11 laid a temporary ground
+shape on M5 along the line-buffer pin edges during detailed routing to bar
+such vias; the router used the via regardless and stopped in the same check,
+so that change was dropped.
+
+Of the 139 pins of a line buffer, only ``wd_in[13]`` of the two south macros
+crosses a box boundary at their position, and mirrored (MX and R180, as lane
+1 is of lane 0) none does, as for the north macros. The global router's
+``-grid_origin`` was tried as well: it shifts the routing cells of the
+guides but not the cell grid written to the database, which the detailed
+router reads. The macro stage now mirrors the south row and stops if any
+line-buffer pin crosses a box boundary (seen to fail on the unmirrored row,
+``runs/own_checks.rst``).

@@ -82,3 +82,13 @@ folder and are not kept in the repository.
      - a netlist and SPEF that do not exist
      - "missing ... none.v", FAIL, exit 1; not yet run on a final netlist,
        so a slack miss has not been seen to fail it
+   * - flow: line-buffer pin across a router box (macro stage)
+     - the south line buffers unmirrored (R0), as before this check
+     - macro stage stopped, "line-buffer pins across a boundary of the
+       router's boxes: u_lb1.u_mem/wd_in[13]"
+   * - flow: line-buffer track fit (macro stage)
+     - the rule that each pin needs an M3 track through it and no M5 track
+       through it or on its edge, run from the first column position
+     - the count was 278 pins off the tracks at 19.062 um and at 35.856 um,
+       and the column was stepped on; the stop for a column with no fitting
+       position within eight sites has not been triggered
