@@ -370,8 +370,13 @@ Run full-3
 ----------
 
 Run full-3 resumed the same clean clone from the macro stage with the west
-column at 19.224 um. At global route: setup +0.6 ps at SS_aged, hold
-+9.8 ps at FF, no overflow. Detailed routing again passed its first
+column at 19.224 um. At global route hold was +10.0 ps at FF, with no
+overflow, 98 clock pins over 45 ps (worst 52.0 ps) and 78,564 instances.
+Register-to-register setup at SS_aged was met by +2.3 ps, but the flow's
+WNS was -64.5 ps (-53.8 ps after the tree) on one path: from chain 1's last
+flop, ``lb_write_data[16]``, through 20 wire buffers to ``scan_out[1]``,
+which the repair SDC times against ``core_clk`` because ``test_mode`` is
+free there; neither sign-off mode times that path at 1 GHz. Detailed routing again passed its first
 iteration with no DRT-0255 (26 minutes, 23,443 markers in trial exp10, the
 same in full-3) and stopped in the same connectivity check on the same pin,
 ``u_lb1.u_mem/wd_in[13]``, now through a via 12 nm outside it at

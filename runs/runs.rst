@@ -104,3 +104,23 @@ named in the last column.
      - 77,606
      - 226.53 x 151.74, 52.0%
      - ``full_pass.rst``
+   * - full-2 (``make signoff``, resumed from the macro stage)
+     - detailed route, first iteration; stopped in the router's connectivity check (DRT-0206)
+     - +0.6
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 23,420 markers after the first iteration
+     - 79,739
+     - 226.53 x 151.74
+     - ``full_pass.rst``
+   * - full-3 (``make signoff``, resumed from the macro stage)
+     - detailed route, first iteration; stopped in the same check on the same pin
+     - -64.5 (``scan_out[1]`` under the repair SDC; registers +2.3)
+     - -64.5
+     - +10.0 (FF)
+     - 0
+     - not kept
+     - 78,564
+     - 226.53 x 151.74
+     - ``full_pass.rst``
