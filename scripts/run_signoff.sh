@@ -29,10 +29,16 @@ step() {
 }
 
 # Start the sign-off command, which takes longest, beside the own checks
-# SIGNOFF_ARGS can add --record once a run's figures are to be kept.
+# SIGNOFF_ARGS can add --record once a run's figures are to be kept. With no
+# runs/signoff.csv yet, the run records its figures there, to be committed.
+signoff_args="${SIGNOFF_ARGS:-}"
+if [ ! -f runs/signoff.csv ] && [ -z "$signoff_args" ]; then
+    signoff_args="--record"
+    echo "runs/signoff.csv does not exist yet, so this run records its figures"
+fi
 echo "=== signoff (in the background, log build/signoff_whole.txt)"
 signoff_start=$SECONDS
-signoff run signoff/scone_sdm.toml -j "$threads" ${SIGNOFF_ARGS:-} >build/signoff_whole.txt 2>&1 &
+signoff run signoff/scone_sdm.toml -j "$threads" $signoff_args >build/signoff_whole.txt 2>&1 &
 signoff_pid=$!
 
 # Own checks on the final layout
