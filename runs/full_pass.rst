@@ -398,3 +398,43 @@ guides but not the cell grid written to the database, which the detailed
 router reads. The macro stage now mirrors the south row and stops if any
 line-buffer pin crosses a box boundary (seen to fail on the unmirrored row,
 ``runs/own_checks.rst``).
+
+Run full-4
+----------
+
+Run full-4 resumed the same clean clone from the macro stage with the south
+line buffers mirrored (``u_lb1`` MX and ``u_lb3`` R180 at x = 19.224 and
+36.072 um), 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - at global route
+   * - setup WNS, SS_aged (ps)
+     - -31.9 (``core_rst_n`` and scan chain ends under the repair SDC)
+     - +1.0
+   * - hold WNS, FF (ps)
+     - +3.4
+     - +9.8
+   * - overflow
+     -
+     - 0
+   * - clock pins over 45 ps (worst)
+     - 25 (52.6 ps)
+     - 210 (59.0 ps)
+   * - ``core_clk`` mean register latency at SS_aged (ps)
+     - 352.2
+     -
+   * - SRAM clock pins at SS_aged (ps)
+     - 343 to 390
+     -
+   * - instances
+     - 75,983
+     - 76,280, 0.7% SLVT
+   * - clock trunk layer check (own, on guides)
+     -
+     - pass, 508 trunk nets
+
+The layout picture ``runs/layout_cts.png`` is full-4's clock tree database.

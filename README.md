@@ -8,9 +8,9 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Layout after the clock tree, run full-1: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_cts.png)
+![Layout after the clock tree, run full-4: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_cts.png)
 
-The layout above is the clock tree database of run full-1
+The layout above is the clock tree database of run full-4
 (`runs/full_pass.rst`). Flip-flops are coloured by unit (ingest purple,
 packet decoder red, decode green, transpose orange, lane 0 blue, lane 1 teal,
 output yellow); logic cells lost their unit names in flat synthesis and are
@@ -21,10 +21,12 @@ not drawn.
 The design is **not signed off**. The RTL is frozen (see below). The flow is
 written from a clean checkout through the clock tree, global and detailed
 routing, an ECO stage, fill and GDS to the hand-off views, the own checks and
-the sign-off command (`make signoff`). Run full-1, the first such run, reached
-global route with setup and hold met and stopped in detailed routing
-(`runs/full_pass.rst`), so the stages after it and the sign-off command have
-not run on this design yet.
+the sign-off command (`make signoff`). Runs full-1 to full-3, resumed in one
+clean clone after each fault was fixed in the flow, reached global route with
+timing met on the registers and stopped in detailed routing on line-buffer
+pins (`runs/full_pass.rst`); run full-4 is the resumption with the south line
+buffers mirrored. The stages after detailed routing and the sign-off command
+have not run on this design yet.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -36,14 +38,14 @@ not run on this design yet.
 | no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
 | metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
 | one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
-| setup on aged views, hold on fresh views, both modes | +2.0 ps setup at SS_aged, +9.5 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-1 |
-| slew 70 ps on data nets | met on data nets at global route; 24 clock pins of one leaf net over 70 ps | full-1 |
-| slew 45 ps on clock nets | not met: 184 clock pins at 45 to 87.5 ps at global route | full-1 |
-| clock trunks on M6 and M7 only | met on the global route guides (own check); not yet on wires | full-1 |
-| SLVT at most 28% of instances | 0.6% of 77,606 instances at global route | full-1 |
-| planned size about 48,000 instances | 59,584 placed, 77,606 after the tree and repairs | classes-3-area, full-1 |
+| setup on aged views, hold on fresh views, both modes | +1.0 ps setup at SS_aged, +9.8 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-4 |
+| slew 70 ps on data nets | met at global route | full-4 |
+| slew 45 ps on clock nets | not met: 25 clock pins over 45 ps after the tree (worst 52.6 ps), 210 at global route (worst 59.0 ps) | full-4 |
+| clock trunks on M6 and M7 only | met on the global route guides, 508 trunk nets (own check); not yet on wires | full-4 |
+| SLVT at most 28% of instances | 0.7% of 76,280 instances at global route | full-4 |
+| planned size about 48,000 instances | 59,584 placed, 76,280 after the tree and repairs | classes-3-area, full-4 |
 | die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
-| detailed routing, DRC, LVS, antennas | not reached: detailed routing stopped on twelve pins of the west line-buffer column (DRT-0255); the fix has not yet run to the end | full-1, exp7 |
+| detailed routing, DRC, LVS, antennas | not reached: full-1 to full-3 stopped in detailed routing (DRT-0255, then DRT-0206) on line-buffer pins | full-1 to full-3 |
 | static IR drop 2% per rail | not run | |
 | signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
@@ -57,16 +59,20 @@ What is closed and what is open:
   layer checks. The later stages (detailed route, ECO, fill, GDS, views) and
   the SLVT and flat timing scripts are written but have not run to their end
   on this design.
-- Open: detailed routing, which stopped on DRT-0255 at twelve pins of the
-  west line-buffer column four times (`runs/full_pass.rst`). Moving
-  the line buffers one site east, so that an M3 track crosses every pin, got
-  past that point in a trial and in the last resumption of full-1, and is now
-  in the macro stage, but no run with it has finished detailed routing. Hence also open: fill, GDS, the hand-off views, the ECO stage on a routed database, the
-  flat timing and scan shift checks on the final netlist, power and IR drop,
-  and the whole sign-off run in both modes at every corner. No
-  `signoff/pending` list exists yet, because no whole run has given a
-  verdict. Review rows 5 and 7 wait for that run. `doc/design_review.rst` lists each review finding with its
-  test and status.
+- Open: detailed routing. It stopped on DRT-0255 in the routing boxes along
+  a line-buffer column's pin edge while the 24 nm pins lay between M3 tracks
+  or had an M5 track running inside them, and on DRT-0206 (a pin counted
+  untouched by its route) at the one pin that crossed a boundary of the
+  router's boxes (`runs/full_pass.rst`). The macro stage now places each
+  column by its track fit and mirrors the south row so that no pin crosses
+  a box boundary, and stops if one does; run full-4 has these fixes. Hence
+  also open: fill, GDS, the hand-off views, the ECO stage on a routed
+  database, the flat timing and scan shift checks on the final netlist,
+  power and IR drop, and the whole sign-off run in both modes at every
+  corner. No `signoff/pending` list exists yet, because no whole run has
+  given a verdict; `make signoff` records `runs/signoff.csv` on its first
+  whole run. Review rows 5 and 7 wait for that run. `doc/design_review.rst`
+  lists each review finding with its test and status.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count), judged unreachable in
   functional mode by reasoning only (`runs/function_run.rst`). The front unit
@@ -75,7 +81,11 @@ What is closed and what is open:
   instances is exceeded by more than half after layout (clock tree, hold and
   repair buffers), and by a quarter before it (`runs/classes_trial.rst`).
   The clock tree's skew of about 190 ps at SS_aged is met by hold repair and
-  not by the tree.
+  not by the tree. Clock slew rises between the tree stage and global route
+  (25 to 210 pins over 45 ps in full-4), where only the ECO stage's driver
+  sizing is left to act on it. The flow's repair SDC times the scan chain
+  ends against `core_clk` at 1 GHz, which neither sign-off mode does; it
+  showed -64.5 ps on `scan_out[1]` in full-3 (`runs/full_pass.rst`).
 
 ## RTL freeze
 
