@@ -62,7 +62,8 @@ the run records in ``runs/`` (run ``function`` is in
      - Clock gates take ``scan_en`` as test enable, and the flow repairs with
        an SDC in which ``scan_en`` and ``test_mode`` are free.
      - open: shift-mode hold at SS and FF in the first whole sign-off run;
-       run full-1 stopped in detailed routing before the sign-off command
+       runs full-1 to full-4 stopped in detailed routing before the
+       sign-off command
    * - 6
      - After a core reset alone the read buffer goes on with its packet, and
        a payload word can be taken as a header.
@@ -79,8 +80,8 @@ the run records in ``runs/`` (run ``function`` is in
      - ``scan_in`` and ``scan_out`` are ANDed with ``test_mode`` at the
        boundary.
      - open: func-mode timing and sdc checks of the first whole sign-off
-       run; run full-1 stopped in detailed routing before the sign-off
-       command
+       run; runs full-1 to full-4 stopped in detailed routing before the
+       sign-off command
    * - 8
      - The size estimate left out the kit's overheads, so the 52% outline
        was too small.

@@ -438,3 +438,35 @@ line buffers mirrored (``u_lb1`` MX and ``u_lb3`` R180 at x = 19.224 and
      - pass, 508 trunk nets
 
 The layout picture ``runs/layout_cts.png`` is full-4's clock tree database.
+
+Detailed routing of full-4 passed pin access, its first iteration (22,605
+markers) and the connectivity check that had stopped full-2 and full-3, with
+no DRT-0255 or DRT-0206. The markers then fell over ten iterations to 1,268
+(27,715, 5,938, 4,748, 1,974, 1,601, 1,383, 1,302, 1,294, 1,276, 1,268) and
+stopped falling, so the run was stopped after 80 minutes in the stage,
+before the end of routing. The report of the fifth iteration (1,383 markers)
+puts them at the pin edges of the north line buffers and the metric A
+macros: 500 ``Rect Only`` on M4, 285 shorts on M5, 142 shorts on M4, 126
+cut shorts on V4 and 97 spacing markers on M4, of which 272 name
+``u_lb2.read_data`` nets, 270 ``u_lb0.read_data``, 110
+``u_lane0.metric_a_data`` and 57 ``u_lane1.metric_a_data``; the mirrored
+south line buffers have almost none.
+
+The cause read from the geometry: M4 tracks run at y = 12 + 48k nm. In the
+mirrored south line buffers (y = 1.08 um) an M4 track runs through the
+centre of every 24 nm pin (``rd_out[8]`` from 40.704 to 40.728 um, track at
+40.716 um), while in the north ones (y = 108.54 um) the track lies on the
+pins' lower edge (110.892 to 110.916 um, track at 110.892 um), so each exit
+is an off-track M4 wire that the router cannot make rectangular. The pins'
+pitch of 0.288 um is six M4 pitches, so one position puts all pins on or off
+the tracks together. Not run yet: a macro stage that also steps the north
+row (a row of 0.27 um at a time, 30 nm against the 48 nm M4 pitch) until an
+M4 track runs through every pin centre and no pin crosses a router box
+boundary; two rows down fits the tracks but puts ``wd_in[2]`` across a box
+boundary, so that search and the same check for the metric macros are the
+next step.
+
+Not run in full-1 to full-4: detailed routing to its end, the ECO stage,
+fill, GDS, the hand-off views, the own clock layer check on wires, the SLVT
+check and scan shift simulation on the final database, flat timing, power
+and IR drop, and the whole sign-off command.

@@ -124,3 +124,13 @@ named in the last column.
      - 78,564
      - 226.53 x 151.74
      - ``full_pass.rst``
+   * - full-4 (``make signoff``, resumed from the macro stage)
+     - detailed route, iteration 10 of the router; stopped by hand at 1,268 markers, not converging
+     - +1.0
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 1,268 router markers after iteration 10
+     - 76,280
+     - 226.53 x 151.74
+     - ``full_pass.rst``

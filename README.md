@@ -25,8 +25,9 @@ the sign-off command (`make signoff`). Runs full-1 to full-3, resumed in one
 clean clone after each fault was fixed in the flow, reached global route with
 timing met on the registers and stopped in detailed routing on line-buffer
 pins (`runs/full_pass.rst`); run full-4 is the resumption with the south line
-buffers mirrored. The stages after detailed routing and the sign-off command
-have not run on this design yet.
+buffers mirrored, which routed through ten iterations and stalled at 1,268
+markers. The stages after detailed routing and the sign-off command have not
+run on this design yet.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -45,7 +46,7 @@ have not run on this design yet.
 | SLVT at most 28% of instances | 0.7% of 76,280 instances at global route | full-4 |
 | planned size about 48,000 instances | 59,584 placed, 76,280 after the tree and repairs | classes-3-area, full-4 |
 | die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
-| detailed routing, DRC, LVS, antennas | not reached: full-1 to full-3 stopped in detailed routing (DRT-0255, then DRT-0206) on line-buffer pins | full-1 to full-3 |
+| detailed routing, DRC, LVS, antennas | not reached: full-1 to full-3 stopped in detailed routing (DRT-0255, then DRT-0206) on line-buffer pins; full-4 routed through ten iterations and stayed at 1,268 markers at the north line-buffer and metric A pin edges, and was stopped | full-1 to full-4 |
 | static IR drop 2% per rail | not run | |
 | signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
@@ -65,7 +66,12 @@ What is closed and what is open:
   untouched by its route) at the one pin that crossed a boundary of the
   router's boxes (`runs/full_pass.rst`). The macro stage now places each
   column by its track fit and mirrors the south row so that no pin crosses
-  a box boundary, and stops if one does; run full-4 has these fixes. Hence
+  a box boundary, and stops if one does. With these fixes run full-4 routed
+  through ten iterations and stalled at 1,268 markers on the north line
+  buffers and the metric A macros, whose M4 pins have an M4 track on their
+  edge rather than through their centre (the mirrored south line buffers,
+  with the track through the centre, are almost clean); fitting the rows to
+  the M4 tracks as well is the next step. Hence
   also open: fill, GDS, the hand-off views, the ECO stage on a routed
   database, the flat timing and scan shift checks on the final netlist,
   power and IR drop, and the whole sign-off run in both modes at every
