@@ -114,6 +114,76 @@ proc pins_off_track {inst} {
     return $off
 }
 
+# Count the signal pins of a macro whose centre no M4 track crosses
+# The pins are 24 nm tall on M4, whose tracks run 48 nm apart. On the north
+# line buffers flush with the core edge an M4 track ran along each pin's
+# lower edge, and detailed routing stalled at 1,268 markers, 1,146 of them at
+# those pins, while the mirrored south row, whose pins the tracks cross at
+# their centres, routed almost clean (run full-4).
+proc pins_off_m4_centre {inst} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+    set tracks [dict create]
+    foreach y [$grid getGridY] {
+        dict set tracks $y 1
+    }
+    set off {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {([$box yMin] + [$box yMax]) % 2 != 0 || ![dict exists $tracks $centre]} {
+            lappend off "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $off
+}
+
+# List the signal pins of a macro that cross a boundary of the router's boxes
+# The detailed router works in boxes of seven 0.57 um routing cells from the
+# die origin in its first iteration.
+proc pins_across_boxes {inst} {
+    global router_box_pitch
+    set block [ord::get_db_block]
+    set router_box [expr {round($router_box_pitch * [$block getDbUnitsPerMicron])}]
+    set crossing {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set line [expr {([$box yMax] / $router_box) * $router_box}]
+        if {$line >= [$box yMin]} {
+            lappend crossing "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $crossing
+}
+
+# Step the north row down a row at a time until an M4 track crosses every pin
+# at its centre and no pin crosses a boundary of the router's boxes
+# Rows are 270 nm and M4 tracks 48 nm apart, so the centres fit every eighth
+# row; the first two fitting rows put wd_in[2] and wd_in[51] across a box
+# boundary. Both columns share the row, and mirroring about the y axis keeps
+# the pins' heights.
+set lb_north_y $north_y
+for {set step 0} {1} {incr step} {
+    if {$step == 40} {
+        error "no row within 40 below the core edge fits the north line buffers' pins to the M4 tracks"
+    }
+    set lb_north_y [expr {$north_y - $step * $row}]
+    $line_buffer(0) setOrient R0
+    $line_buffer(0) setLocation $west_x $lb_north_y
+    set off [llength [pins_off_m4_centre $line_buffer(0)]]
+    set crossing [llength [pins_across_boxes $line_buffer(0)]]
+    log_step "north line buffers $step rows down: $off pins off the M4 track centres, $crossing across a box boundary"
+    if {$off == 0 && $crossing == 0} {
+        break
+    }
+}
+
 # Step each column a site at a time until its pins sit well on the tracks
 # The pins are 24 nm squares at the macro edge. The detailed router found no
 # path from the pins of a column in every routing box along its edge when no
@@ -125,10 +195,10 @@ proc pins_off_track {inst} {
 # The east column starts where the west one ends, since the two stand back
 # to back.
 proc place_column {insts x0 north_orient south_orient} {
-    global site north_y core_y0
+    global site lb_north_y core_y0
     for {set step 0} {$step < 8} {incr step} {
         set x [expr {$x0 + $step * $site}]
-        put_macro [lindex $insts 0] $x $north_y $north_orient
+        put_macro [lindex $insts 0] $x $lb_north_y $north_orient
         put_macro [lindex $insts 1] $x $core_y0 $south_orient
         set off [expr {[pins_off_track [lindex $insts 0]] + [pins_off_track [lindex $insts 1]]}]
         log_step "column of [[lindex $insts 0] getName] $step sites east: $off pins off the tracks"
@@ -147,21 +217,9 @@ set east_x [snap_up [expr {$column_x + $lb_width}] $core_x0 $site]
 place_column [list $line_buffer(2) $line_buffer(3)] $east_x MY R180
 
 # Check that no line-buffer pin crosses a boundary of the router's boxes
-# The detailed router works in boxes of seven 0.57 um routing cells from the
-# die origin in its first iteration.
-set router_box [expr {round($router_box_pitch * $dbu)}]
 set crossing {}
 foreach index {0 1 2 3} {
-    foreach iterm [$line_buffer($index) getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set line [expr {([$box yMax] / $router_box) * $router_box}]
-        if {$line >= [$box yMin]} {
-            lappend crossing "[$line_buffer($index) getName]/[[$iterm getMTerm] getName]"
-        }
-    }
+    lappend crossing {*}[pins_across_boxes $line_buffer($index)]
 }
 if {[llength $crossing] > 0} {
     error "line-buffer pins across a boundary of the router's boxes: $crossing"
@@ -182,6 +240,18 @@ put_macro $metric(0a) $metric_a_x $metric_north_y MY
 put_macro $metric(0b) $metric_b_x $metric_north_y R0
 put_macro $metric(1a) $metric_a_x $core_y0 R180
 put_macro $metric(1b) $metric_b_x $core_y0 MX
+
+# Check that an M4 track crosses every macro pin at its centre
+set off {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend off {*}[pins_off_m4_centre $inst]
+    }
+}
+if {[llength $off] > 0} {
+    error "[llength $off] macro pins off the M4 track centres, first [lrange $off 0 4]"
+}
+log_step "an M4 track crosses every macro pin at its centre"
 
 check_macros
 
