@@ -211,7 +211,6 @@ proc check_macros {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set site [expr {round($site_width * $dbu)}]
-    set row [expr {round($row_height * $dbu)}]
     set core [$block getCoreArea]
     set macros {}
     foreach inst [$block getInsts] {
@@ -230,8 +229,8 @@ proc check_macros {} {
             [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name lies outside the core"
         }
-        if {([$box xMin] - [$core xMin]) % $site != 0 || ([$box yMin] - [$core yMin]) % $row != 0} {
-            lappend faults "$name is off the site and row grid"
+        if {([$box xMin] - [$core xMin]) % $site != 0} {
+            lappend faults "$name is off the site grid"
         }
         if {[$inst getOrient] ni $legal_macro_orients} {
             lappend faults "$name has orientation [$inst getOrient]"

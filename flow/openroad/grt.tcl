@@ -81,6 +81,19 @@ log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 log_step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Size up the drivers of clock nets over the clock slew limit
+# The tree is repaired on placement estimates with the M6 and M7 wire RC for
+# every clock net, but the leaf nets route on M2 to M5: in run full-4 the
+# clock pins over 45 ps rose from 25 after the tree to 210 here, most on
+# leaf nets and on clock gates that drive one buffer. Only sizing is done, so
+# the tree keeps its depth, on the parasitics already estimated. It comes
+# last, as in the ECO stage: before the other repairs, or before a second
+# global route, the resizer then stopped on inconsistent parasitics
+# (EST-0104). On full-4's tree it brought the pins over 45 ps from 210 to 97,
+# and moved setup at SS_aged from +1.0 to -4.5 ps and hold at FF from +9.8
+# to +6.1 ps (trial grt-slew).
+repair_clock_slew 2 "" 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

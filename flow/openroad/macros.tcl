@@ -162,23 +162,30 @@ proc pins_across_boxes {inst} {
     return $crossing
 }
 
-# Step the north row down a row at a time until an M4 track crosses every pin
-# at its centre and no pin crosses a boundary of the router's boxes
-# Rows are 270 nm and M4 tracks 48 nm apart, so the centres fit every eighth
-# row; the first two fitting rows put wd_in[2] and wd_in[51] across a box
-# boundary. Both columns share the row, and mirroring about the y axis keeps
-# the pins' heights.
+# Step the north row down until an M4 track crosses every pin at its centre
+# and no pin crosses a boundary of the router's boxes
+# The row is stepped 12 nm at a time, a quarter of the M4 pitch, so the pin
+# centres meet a track every fourth step. Stepped a whole row (0.27 um) at a
+# time, the first fitting row lay 26 rows (7.02 um) down, and the placement
+# around it came out with -381.6 ps setup after the tree (run full-5, stopped
+# before global route), against -31.9 ps in full-4 with the row flush.
+# Both columns share the row, and mirroring about the y axis keeps the pins'
+# heights. The macro halo cuts the rows around the macro, so the macro need
+# not sit on the row grid.
+set m4_step 12
 set lb_north_y $north_y
 for {set step 0} {1} {incr step} {
-    if {$step == 40} {
-        error "no row within 40 below the core edge fits the north line buffers' pins to the M4 tracks"
+    if {$step == 200} {
+        error "no position within [expr {200 * $m4_step}] nm below the core edge fits the north line buffers' pins to the M4 tracks"
     }
-    set lb_north_y [expr {$north_y - $step * $row}]
+    set lb_north_y [expr {$north_y - $step * $m4_step}]
     $line_buffer(0) setOrient R0
     $line_buffer(0) setLocation $west_x $lb_north_y
     set off [llength [pins_off_m4_centre $line_buffer(0)]]
     set crossing [llength [pins_across_boxes $line_buffer(0)]]
-    log_step "north line buffers $step rows down: $off pins off the M4 track centres, $crossing across a box boundary"
+    if {$off == 0} {
+        log_step "north line buffers [expr {$step * $m4_step}] nm down: $crossing pins across a box boundary"
+    }
     if {$off == 0 && $crossing == 0} {
         break
     }

@@ -12,7 +12,11 @@ if {![grt::have_routes]} {
 
 set drc_report $pnr_dir/6_route_drc.rpt
 log_step "detailed route"
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1
+# The router stops after 32 iterations. In run full-4 the markers fell to
+# 1,268 by the tenth iteration and then stayed, at about 8 minutes each; the
+# markers that remain go to the ECO stage and the sign-off checks.
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -save_guide_updates -verbose 1 \
+    -droute_end_iter 32
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
