@@ -284,6 +284,21 @@ reached it there. The south line buffers are the mirror of the north ones
 boxes (seven 0.57 um routing cells), and the router's connectivity check
 counted that pin untouched. The macro stage stops if any line-buffer pin
 crosses such a boundary.
+The M4 tracks run 48 nm apart and the 24 nm pins 288 nm apart, so an M4
+track either crosses each pin at its centre or runs along its edge. Flush
+with the north core edge, the north line buffers had a track on each pin's
+lower edge, and detailed routing stalled at 1,268 markers, 1,146 of them at
+those pins, while the mirrored south row, whose pins the tracks cross at
+their centres, was almost clean (run full-4). The north row is therefore
+stepped down 12 nm (a quarter of the M4 pitch) at a time until an M4 track
+crosses every pin at its centre and no pin crosses a router box boundary:
+204 nm down, at y = 108.336 um, in this floorplan. The macro halo cuts the
+rows around it, so the line buffers need not sit on the row grid; the macro
+check keeps them on the site grid. Stepped a whole row at a time, the first
+fitting position was 7.02 um down, and the placement around it gave
+-381.6 ps setup after the clock tree (run full-5), so that was not kept.
+The macro stage stops if any macro pin, line buffer or metric macro, is off
+an M4 track centre.
 Each lane's metric macros sit flush with the north (lane 0) or south (lane 1)
 core edge, A from 40% of the core width and B ending 8% short of the east
 edge, with their pin edges facing each other across the lane's logic. Lane 1

@@ -55,8 +55,10 @@ folder and are not kept in the repository.
      - an SDC without the ``err_packet`` output delay
      - "There is 1 unconstrained endpoint", exit 1
    * - flow: illegal macro
-     - ``u_lb2.u_mem`` moved by 10 nm
-     - pdn stage stopped, "off the site and row grid"
+     - ``u_lb2.u_mem`` moved by 10 nm; again, after the check was narrowed
+       to the site grid, moved 10 nm east on the power grid database
+     - pdn stage stopped, "off the site and row grid"; the second time
+       "illegal macro placement: u_lb2.u_mem is off the site grid"
    * - flow: unconnected supply
      - a grid without the macro grid, and a restricted VSS connection
      - PSM-0069, and 20,191 open pins reported
@@ -92,3 +94,9 @@ folder and are not kept in the repository.
      - the count was 278 pins off the tracks at 19.062 um and at 35.856 um,
        and the column was stepped on; the stop for a column with no fitting
        position within eight sites has not been triggered
+   * - flow: macro pins on M4 track centres (macro stage)
+     - a copy of the macro stage whose north-row search stops at its first
+       position, which leaves the north line buffers flush with the core edge
+     - macro stage stopped, "278 macro pins off the M4 track centres, first
+       u_lb0.u_mem/rd_out[0] ..."; the stop for no fitting row within 40 has
+       not been triggered

@@ -94,7 +94,9 @@ check_constrained
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_trunk_min_layer-$clock_trunk_max_layer
 set drc_report $pnr_dir/6_eco_drc.rpt
 log_step "detailed route of the ECO"
-detailed_route -output_drc $drc_report -verbose 1
+# Capped like the routing stage, so that markers left by it do not hold the
+# ECO for the router's full 64 iterations.
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 16
 if {![design_is_routed]} {
     error "nets are left unrouted after the ECO"
 }
