@@ -1,5 +1,8 @@
 include = "signoff/scone_sdm.limits.toml"
 design = "design.json"
+# About 78,000 instances after the tree and repairs: every tool gets four
+# times its usual time-out
+patience = 4
 
 [files]
 synth = "build/synth/scone_sdm.v"
