@@ -470,3 +470,36 @@ Not run in full-1 to full-4: detailed routing to its end, the ECO stage,
 fill, GDS, the hand-off views, the own clock layer check on wires, the SLVT
 check and scan shift simulation on the final database, flat timing, power
 and IR drop, and the whole sign-off command.
+
+Run full-5
+----------
+
+Run full-5 resumed the clean clone from the macro stage with the north line
+buffers stepped down a whole row (0.27 um) at a time until an M4 track
+crossed every pin at its centre and no pin crossed a router box boundary.
+The first such row was 26 rows down (y = 101.52 um; two, ten and eighteen
+rows down fit the tracks but put ``wd_in[2]``, ``wd_in[51]``, ``rd_out[0]``
+and ``wd_in[17]`` across a boundary). Global placement then ended its
+routability loop without reaching its target (27 iterations), and the
+placed database showed -449.7 ps (ideal clocks, repair SDC), against -14.3
+ps in full-6. After the tree, hold repair inserted 13,072 buffers and setup
+at SS_aged was -381.6 ps (83,766 instances). The worst path, from
+``u_lane1.s5_score_q[256]`` to ``u_lane1.u_class.g_three.class_metric[93]``,
+ran through 30 wire buffers across the die, with cells of the south lane at
+x = 7 um and at y = 140 um. The run was stopped at the start of global
+route. The macro stage now steps the north row in quarter M4 pitches (12 nm)
+instead, and the macro check keeps macros on the site grid only.
+
+Trial grt-slew
+--------------
+
+The global route stage of full-4, repeated on full-4's clock tree database
+(a copy, 4 threads) with the clock drivers over 45 ps sized up once the
+other repairs were done (the project's ``repair_clock_slew``, sizing only):
+47 drivers were sized, mostly clock gates that drive one buffer and
+``BUFx12`` leaf drivers; the clock pins over 45 ps went from 210 to 97, the
+worst stayed at 59.0 ps (leaf nets of ``u_decode.g_region_shadow`` driven by
+``BUFx16f``, the top of the ladder), setup at SS_aged from +1.0 to -4.5 ps
+and hold at FF from +9.8 to +6.1 ps. Sized before the other repairs, and
+before a second full global route, the resizer stopped on inconsistent
+parasitics (EST-0104), so the sizing stays last.

@@ -10,10 +10,13 @@ set_clock_layers
 log_step "extracting parasitics"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set report $pnr_dir/6_eco.rpt
+# The clock slew summary redirects the timer's report itself, so it is taken
+# before the report file is opened (UTL-0102 otherwise)
+set clock_slew [clock_slew_summary]
 utl::teeFileBegin $report
 puts "before the ECO"
 report_corners
-puts [clock_slew_summary]
+puts $clock_slew
 utl::teeFileEnd
 
 # Pass the database on unchanged when nothing is left to repair
@@ -114,12 +117,13 @@ if {[file exists $drc_report]} {
     close $stream
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set clock_slew [clock_slew_summary]
 utl::teeFileAppendBegin $report
 puts "after the ECO"
 puts "router violations $violations"
 report_slvt_share
 report_corners
-puts [clock_slew_summary]
+puts $clock_slew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_paths -path_delay max -group_path_count 5 -digits 1
 report_paths -path_delay min -group_path_count 5 -digits 1
