@@ -503,3 +503,68 @@ worst stayed at 59.0 ps (leaf nets of ``u_decode.g_region_shadow`` driven by
 and hold at FF from +9.8 to +6.1 ps. Sized before the other repairs, and
 before a second full global route, the resizer stopped on inconsistent
 parasitics (EST-0104), so the sizing stays last.
+
+Run full-6
+----------
+
+Run full-6 resumed the clean clone from the macro stage with the north line
+buffers stepped 12 nm at a time (204 nm down, y = 108.336 um, off the row
+grid and on the site grid), clock drivers sized on the routed estimates at
+global route, the detailed router capped at 32 iterations and the ECO's at
+16, 8 threads. The stages from the macros to the clock tree ran on commit
+``a84e386``, the later ones on ``3281540`` and, from the ECO stage on, on
+the commit that mended the ECO report (the scripts of the earlier stages are
+the same in all three). The ECO stage first stopped on its own report
+(UTL-0102: the clock slew summary opened a redirect inside the report's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+     - after the tree
+     - at global route
+     - routed (extracted)
+   * - setup WNS, SS_aged (ps)
+     - -14.3 (ideal clocks); +10.6 after repair
+     - -29.2
+     - -1.4
+     - +90.7
+   * - hold WNS (ps)
+     -
+     - +4.4 (FF)
+     - +3.4 (FF)
+     - -68.6 (SS_aged), -61.4 (FF), TNS -11,804.8 at FF
+   * - clock pins over 45 ps (worst)
+     -
+     - 39 (49.4 ps)
+     - 148 (55.8 ps); 317 before the sizing
+     - 0, on the extracted parasitics in the ECO stage
+   * - instances
+     - 58,653; 63,821 after repair
+     - 77,910
+     - 78,173, 0.8% SLVT
+     -
+   * - overflow or router markers
+     -
+     -
+     - overflow 0
+     - 6 markers after 32 iterations
+
+After the tree the mean ``core_clk`` register latency at SS_aged was
+360.3 ps and the SRAM clock pins arrived at 355.7 to 382.7 ps. The own
+clock trunk layer check on the global route guides passed (518 trunk nets,
+1,379 leaf nets). Detailed routing took 95 minutes (5,701 s) and brought
+the markers down over 32 iterations: 27,141, 4,230, 3,131, 653, 309, 188,
+175, 157, 135, 129, 100, 100, 37, 36, 36, 35, 35, 164, 51, 42, 42, 13, 13,
+12, 34, 25, 25, 7, 7, 7, 6, 6. The north line buffers, with an M4 track
+through every pin centre, routed clean; the six markers left are at the
+inner corners of the metric A macros' pin edges (x = 124.1 to 125.6 um at
+y = 103.7 and 47.9 um, shorts and spacing on M3) and one at metric B's edge
+(M2 spacing).
+
+The ECO stage found 2,843 hold endpoints on the extracted routed layout,
+the worst -68.6 ps at ``u_lane0.u_metric_a.u_mem/wd_in[202]``; its hold
+repair left -15.9 ps (TNS -48.0 ps, at ``u_transpose.g_shift[7].select_q``
+SI) with RSZ-0064 (unable to repair all hold checks within margin), and
+touched 10,410 nets, whose 5,485 wires were routed again.

@@ -12,8 +12,19 @@ foreach obstruction [$block getObstructions] {
 # Fill the rows
 # Decap cells are left out because, placed after routing, they can break
 # spacing to the wires.
-log_step "placing filler cells"
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own fillers, because the filler of a gap must
+# carry the implant of the cells beside it: with the R fillers alone the
+# placer found none for the LVT implant of the L cells (DPL-0050, run full-6).
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^FILLER(xp5)?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+log_step "placing filler cells: $fillers"
+filler_placement $fillers
 check_placement -verbose
 connect_supplies
 
