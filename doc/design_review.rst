@@ -61,9 +61,10 @@ the run records in ``runs/`` (run ``function`` is in
      - medium
      - Clock gates take ``scan_en`` as test enable, and the flow repairs with
        an SDC in which ``scan_en`` and ``test_mode`` are free.
-     - open: shift-mode hold at SS and FF in the first whole sign-off run;
-       runs full-1 to full-4 stopped in detailed routing before the
-       sign-off command
+     - closed by run full-6: the sign-off slack check passed hold in shift
+       mode at SS and FF with extracted parasitics (51 of 52 slack items
+       passed; the one miss is func setup at SS_aged); the own flat timing
+       of shift gave hold +35.7 ps at SS_aged and +9.7 ps at FF
    * - 6
      - After a core reset alone the read buffer goes on with its packet, and
        a payload word can be taken as a header.
@@ -79,9 +80,10 @@ the run records in ``runs/`` (run ``function`` is in
      - medium
      - ``scan_in`` and ``scan_out`` are ANDed with ``test_mode`` at the
        boundary.
-     - open: func-mode timing and sdc checks of the first whole sign-off
-       run; runs full-1 to full-4 stopped in detailed routing before the
-       sign-off command
+     - partly closed by run full-6: the sdc check passed (23 of 23 items)
+       and the one func-mode slack miss is ``llr_ready`` to ``can_issue``,
+       not a scan port; the per-port lists of the func timing reports were
+       not read for scan ports
    * - 8
      - The size estimate left out the kit's overheads, so the 52% outline
        was too small.

@@ -568,3 +568,33 @@ the worst -68.6 ps at ``u_lane0.u_metric_a.u_mem/wd_in[202]``; its hold
 repair left -15.9 ps (TNS -48.0 ps, at ``u_transpose.g_shift[7].select_q``
 SI) with RSZ-0064 (unable to repair all hold checks within margin), and
 touched 10,410 nets, whose 5,485 wires were routed again.
+
+The ECO left setup +75.1 ps at SS_aged and hold -8.6 ps at SS_aged and
+-15.9 ps at FF on the flow's extraction, 80,520 instances and 75 router
+markers after 16 iterations (32,718 after the first), all at the metric
+macros' pin edges. Fill first stopped on DPL-0050 (no filler for the L
+cells' implant with the R fillers alone) and then placed 398,035 fillers of
+all three threshold voltages. GDS and the views for the four corners were
+written.
+
+Sign-off of full-6 (``signoff run signoff/scone_sdm.toml``, whole, with
+``--record``, which wrote ``runs/signoff.csv``): ``SIGNOFF FAIL``, 22
+passed; failed crossings, routing, lvs, slack, clocks and electrical; not
+applicable frozen, antenna, rebuilt, levels, faults and record. Figures:
+setup slack -23.3 ps (``llr_ready`` to ``can_issue``, func, SS_aged, 1 of
+25,635 endpoints), hold slack +2.2 ps, power 84.4 mW, 51,386 timed
+endpoints, wire length 450,000 um. Routing: 73 markers at metric A and one
+at metric B; LVS: 2 shorts at lane 0's metric A; clocks: 6 of 12,095 pins
+over 45 ps at TT (46.1 ps); electrical: 8 data pins over 70 ps at SS_aged
+(83.4 ps at ``place25166/A``); crossings: the flush synchronizers' first
+stages feed more than one flip-flop, and the shift-mode reset entry matches
+no crossing. DRC passed on 74 of 368 windows drawn by the command.
+
+Own checks of full-6 (``scripts/run_signoff.sh``): floorplan targets pass
+(51.81%, 1.500:1), SLVT 0.79% pass, scan shift through all eight chains of
+the final netlist pass, flat timing func FF (setup +291.0, hold +2.2 ps),
+shift SS_aged (+805.8, +35.7 ps) and shift FF (+911.0, +9.7 ps) pass, func
+SS_aged fails (setup -23.3 ps). The clock trunk layer check first stopped
+on a Tcl call that cannot read a router patch (``getRect``); mended, it
+fails on the routed wires: 456 shapes of 148 of 518 trunk nets below M6
+outside pin access (638.5 um on M5, 120.0 on M4, 94.9 on M3, 15.8 on M2).

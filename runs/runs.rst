@@ -134,3 +134,13 @@ named in the last column.
      - 76,280
      - 226.53 x 151.74
      - ``full_pass.rst``
+   * - full-6 (``make signoff``, resumed from the macro stage)
+     - sign-off verdict: SIGNOFF FAIL, 22 checks passed, 6 failed
+     - -23.3 (sign-off, one input-port path)
+     - -23.3
+     - +2.2 (sign-off)
+     - 0
+     - 75 router markers, DRC deck pass, 2 LVS shorts
+     - 80,520
+     - 226.53 x 151.74, 51.8%
+     - ``full_pass.rst``

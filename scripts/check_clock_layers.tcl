@@ -153,10 +153,12 @@ proc wire_segments {wire} {
                 set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
             } \
             $odb::dbWireDecoder_RECT {
+                # A patch of the detailed router, drawn at the last point on
+                # the current layer. The decoder's offsets cannot be read from
+                # Tcl (getRect takes output arguments), so the patch counts
+                # as a shape of no length at that point on its layer.
                 if {[llength $last] == 2} {
-                    lassign [$decoder getRect] dx1 dy1 dx2 dy2
-                    lassign $last x y
-                    lappend segments [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+                    lappend segments [list $layer {*}$last {*}$last]
                 }
             }
     }

@@ -8,90 +8,74 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Layout after the clock tree, run full-4: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_cts.png)
+![Final layout, run full-6: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
 
-The layout above is the clock tree database of run full-4
-(`runs/full_pass.rst`). Flip-flops are coloured by unit (ingest purple,
-packet decoder red, decode green, transpose orange, lane 0 blue, lane 1 teal,
-output yellow); logic cells lost their unit names in flat synthesis and are
-not drawn.
+The layout above is the final database of run full-6 (`runs/full_pass.rst`).
+Flip-flops are coloured by unit (ingest purple, packet decoder red, decode
+green, transpose orange, lane 0 blue, lane 1 teal, output yellow); logic
+cells lost their unit names in flat synthesis and are not drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The flow is
-written from a clean checkout through the clock tree, global and detailed
-routing, an ECO stage, fill and GDS to the hand-off views, the own checks and
-the sign-off command (`make signoff`). Runs full-1 to full-3, resumed in one
-clean clone after each fault was fixed in the flow, reached global route with
-timing met on the registers and stopped in detailed routing on line-buffer
-pins (`runs/full_pass.rst`); run full-4 is the resumption with the south line
-buffers mirrored, which routed through ten iterations and stalled at 1,268
-markers. The stages after detailed routing and the sign-off command have not
-run on this design yet.
+The design is **not signed off**. Run full-6 (`make signoff` in a clean
+clone, resumed from the macro stage, `runs/full_pass.rst`) went through
+every stage to GDS and the hand-off views, ran the own checks and the
+sign-off command in both modes at every corner, and got the verdict
+`SIGNOFF FAIL`: 22 checks passed, and crossings, routing, lvs, slack, clocks
+and electrical failed; each miss stands in `signoff/pending` with its
+figure. Own checks of that run: floorplan targets, SLVT share, scan shift on
+the final netlist and flat timing of func at FF and of shift at SS_aged and
+FF passed; flat timing of func at SS_aged (-23.3 ps, the same input-port
+path as sign-off) and the clock trunk layer check on the routed wires
+failed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, run function |
-| bench runs on the RTL | 12 of 12 pass | run function, and CI |
+| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, run function and full-6 |
+| bench runs on the RTL | 12 of 12 pass | full-6, and CI |
 | coverage, 90% of lines and branches | 97.3% and 99.2% | run function, and CI |
-| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | run function |
+| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | run function, full-6 |
 | latency from stage 0 to the LLR port, at most 12 cycles | 11 | `tests/latency` |
-| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, run function |
-| metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, run function |
-| one max* per cycle on SS_aged | +273 ps alone, placed | `runs/maxstar_trial.rst` |
-| setup on aged views, hold on fresh views, both modes | +1.0 ps setup at SS_aged, +9.8 ps hold at FF, at global route with the repair SDC; not yet read by sign-off | full-4 |
-| slew 70 ps on data nets | met at global route | full-4 |
-| slew 45 ps on clock nets | not met: 25 clock pins over 45 ps after the tree (worst 52.6 ps), 210 at global route (worst 59.0 ps) | full-4 |
-| clock trunks on M6 and M7 only | met on the global route guides, 508 trunk nets (own check); not yet on wires | full-4 |
-| SLVT at most 28% of instances | 0.7% of 76,280 instances at global route | full-4 |
-| planned size about 48,000 instances | 59,584 placed, 76,280 after the tree and repairs | classes-3-area, full-4 |
-| die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, 52.0% at the floorplan | full-1 |
-| detailed routing, DRC, LVS, antennas | not reached: full-1 to full-3 stopped in detailed routing (DRT-0255, then DRT-0206) on line-buffer pins; full-4 routed through ten iterations and stayed at 1,268 markers at the north line-buffer and metric A pin edges, and was stopped | full-1 to full-4 |
-| static IR drop 2% per rail | not run | |
+| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, full-6 |
+| metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, full-6 |
+| setup on aged views, hold on fresh views, both modes | not met: setup -23.3 ps at SS_aged in func, one endpoint (`llr_ready` to `can_issue`); hold +2.2 ps worst, met | full-6 sign-off |
+| slew 70 ps on data nets | not met: 8 pins over at SS_aged, worst 83.4 ps | full-6 sign-off |
+| slew 45 ps on clock nets | not met: 6 of 12,095 clock pins over at TT, worst 46.1 ps | full-6 sign-off |
+| clock trunks on M6 and M7 only | not met on the routed wires: 148 of 518 trunk nets have 869 um below M6 outside pin access (639 um on M5); met on the global route guides | full-6, own check |
+| SLVT at most 28% of instances | 0.79% of 80,520 instances | full-6, own check |
+| planned size about 48,000 instances | 51,106 cells synthesized; 80,520 instances in the final layout | full-6 |
+| die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, core 1.500:1, 51.81% | full-6, own check |
+| detailed routing, DRC, LVS, antennas | routing: 75 router markers at the metric A pin edges; DRC passes (the deck on 74 of 368 windows); LVS: 2 shorts at the same place; antennas not applicable (the kit has no antenna rules) | full-6 sign-off |
+| static IR drop 2% per rail | passes; power 84.4 mW at the workload | full-6 sign-off |
 | signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
 What is closed and what is open:
 
 - Closed: the interface and the specification, the reference model and its
-  vectors, the RTL of every unit at full size, the top-level testbench (twelve
-  runs, all passing in `signoff run --only lock,design,bench`), mutants and
-  coverage on the RTL, the latency and four-state tests, and the flow stages
-  from synthesis to global route with their own floorplan, scan and clock
-  layer checks. The later stages (detailed route, ECO, fill, GDS, views) and
-  the SLVT and flat timing scripts are written but have not run to their end
-  on this design.
-- Open: detailed routing. It stopped on DRT-0255 in the routing boxes along
-  a line-buffer column's pin edge while the 24 nm pins lay between M3 tracks
-  or had an M5 track running inside them, and on DRT-0206 (a pin counted
-  untouched by its route) at the one pin that crossed a boundary of the
-  router's boxes (`runs/full_pass.rst`). The macro stage now places each
-  column by its track fit and mirrors the south row so that no pin crosses
-  a box boundary, and stops if one does. With these fixes run full-4 routed
-  through ten iterations and stalled at 1,268 markers on the north line
-  buffers and the metric A macros, whose M4 pins have an M4 track on their
-  edge rather than through their centre (the mirrored south line buffers,
-  with the track through the centre, are almost clean); fitting the rows to
-  the M4 tracks as well is the next step. Hence
-  also open: fill, GDS, the hand-off views, the ECO stage on a routed
-  database, the flat timing and scan shift checks on the final netlist,
-  power and IR drop, and the whole sign-off run in both modes at every
-  corner. No `signoff/pending` list exists yet, because no whole run has
-  given a verdict; `make signoff` records `runs/signoff.csv` on its first
-  whole run. Review rows 5 and 7 wait for that run. `doc/design_review.rst`
-  lists each review finding with its test and status.
+  vectors, the RTL of every unit at full size, the top-level testbench,
+  mutants and coverage, the latency and four-state tests, and the flow from
+  synthesis through clock tree, global and detailed routing, ECO, fill and
+  GDS to the hand-off views. In full-6 the sign-off checks lock, size,
+  placement, structure, design, bench, equiv, coverage, grid, power,
+  parasitics, corners, macros, gatesim, ir, constrained, exceptions, sdc,
+  rtl, mutants, drc and goals passed.
+- Open (`signoff/pending`, figures of full-6): 75 router markers and 2 LVS
+  shorts at the inner corners of the metric A macros' pin edges; setup
+  -23.3 ps on one input-port path; 8 data pins over 70 ps; 6 clock pins
+  over 45 ps at TT; two reset-crossing items (the flush synchronizers'
+  first stages feed more than one flip-flop, and the shift-mode entry for
+  the reset ports). The own clock trunk layer check fails on the routed
+  wires, because the detailed router takes one layer range for every net
+  and left parts of 148 trunk nets on M2 to M5.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count), judged unreachable in
   functional mode by reasoning only (`runs/function_run.rst`). The front unit
   test does not reach three reset hazards that need metastability or a window
-  near 1 ns; they were covered by reasoning. The planned size of about 48,000
-  instances is exceeded by more than half after layout (clock tree, hold and
-  repair buffers), and by a quarter before it (`runs/classes_trial.rst`).
-  The clock tree's skew of about 190 ps at SS_aged is met by hold repair and
-  not by the tree. Clock slew rises between the tree stage and global route
-  (25 to 210 pins over 45 ps in full-4), where only the ECO stage's driver
-  sizing is left to act on it. The flow's repair SDC times the scan chain
-  ends against `core_clk` at 1 GHz, which neither sign-off mode does; it
-  showed -64.5 ps on `scan_out[1]` in full-3 (`runs/full_pass.rst`).
+  near 1 ns; they were covered by reasoning. The layout has 80,520 instances
+  against a plan of about 48,000 (clock tree, hold and repair buffers). The
+  DRC check ran the deck on 74 of the die's 368 windows. The flow's repair
+  SDC times the scan chain ends against `core_clk` at 1 GHz, which neither
+  sign-off mode does.
 
 ## RTL freeze
 
