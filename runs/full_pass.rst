@@ -583,7 +583,8 @@ passed; failed crossings, routing, lvs, slack, clocks and electrical; not
 applicable frozen, antenna, rebuilt, levels, faults and record. Figures:
 setup slack -23.3 ps (``llr_ready`` to ``can_issue``, func, SS_aged, 1 of
 25,635 endpoints), hold slack +2.2 ps, power 84.4 mW, 51,386 timed
-endpoints, wire length 450,000 um. Routing: 73 markers at metric A and one
+endpoints, wire length 450,000 um. Routing: 15 of 19 rule items fail on the
+router's 75 markers, 74 at metric A and one
 at metric B; LVS: 2 shorts at lane 0's metric A; clocks: 6 of 12,095 pins
 over 45 ps at TT (46.1 ps); electrical: 8 data pins over 70 ps at SS_aged
 (83.4 ps at ``place25166/A``); crossings: the flush synchronizers' first
@@ -598,3 +599,11 @@ SS_aged fails (setup -23.3 ps). The clock trunk layer check first stopped
 on a Tcl call that cannot read a router patch (``getRect``); mended, it
 fails on the routed wires: 456 shapes of 148 of 518 trunk nets below M6
 outside pin access (638.5 um on M5, 120.0 on M4, 94.9 on M3, 15.8 on M2).
+
+After the verdict the ``other`` crossing entry for the shift mode was taken
+out of ``signoff/scone_sdm.toml``: the command does not search the shift
+mode ("mode shift only shifts scan chains, and was not searched"), so the
+entry matched nothing and failed. ``signoff run --only crossings`` on
+full-6's final netlist with the entry removed no longer reports it (5 of 7
+items passed; the other failing item was the stale pending row for it, now
+removed); the reset item stands. That partial run is no sign-off.

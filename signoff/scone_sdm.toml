@@ -37,12 +37,6 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow between the boundary gates of scan_in and scan_out"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "buf_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the reset ports drive the internal resets directly"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "buf_rst_n"]
 modes = ["func"]
