@@ -62,9 +62,11 @@ What is closed and what is open:
 - Open (`signoff/pending`, figures of full-6): 75 router markers and 2 LVS
   shorts at the inner corners of the metric A macros' pin edges; setup
   -23.3 ps on one input-port path; 8 data pins over 70 ps; 6 clock pins
-  over 45 ps at TT; two reset-crossing items (the flush synchronizers'
-  first stages feed more than one flip-flop, and the shift-mode entry for
-  the reset ports). The own clock trunk layer check fails on the routed
+  over 45 ps at TT; the reset crossings: the raw resets also reach
+  one-stage forced registers of the reset unit, whose outputs feed more
+  than one flip-flop. (The run's second crossing miss, a shift-mode entry
+  that the command never matches, was removed from the configuration
+  afterwards and checked with `signoff run --only crossings`.) The own clock trunk layer check fails on the routed
   wires, because the detailed router takes one layer range for every net
   and left parts of 148 trunk nets on M2 to M5.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
