@@ -135,5 +135,23 @@ the run records in ``runs/`` (run ``function`` is in
        edge for a core reset.
      - ``+test=reset_phase``, ``+test=both_reset``, passed in run
        ``function``
+   * - 14
+     - The reset pins reach one-stage registers of the reset unit (the
+       hold levels, the stop acknowledgement, the flush timer's first stage
+       and the flush acknowledgement), whose outputs feed more than one
+       flip-flop or a flip-flop of the other clock, so the reset scheme of
+       the sign-off crossings check fails (run full-6). A change after the
+       RTL freeze, with that report as its reason.
+     - medium
+     - Each hold level is set by the last stage of its own synchronizer.
+       The acknowledgements and the flush timer are cleared by a further
+       two-stage synchronizer of the pin in the acknowledging domain. Each
+       pin reaches only synchronizer chains whose first stage feeds only the
+       second.
+     - ``signoff run --only crossings`` on the floorplan netlist passes (8
+       of 8 items, 16 reset crossings, run reset-fix); bench, coverage and
+       mutants pass in run reset-fix, with a new survivor on the first
+       stage of the stop acknowledgement's clear (listed); the front unit
+       test and the four-state test pass
 
 No requirement was eased.

@@ -180,9 +180,14 @@ The own-domain synchronizer asserts at once and releases after two edges. The
 other domain sees the reset through a chain of three flip-flops, the first set
 asynchronously by the reset pin and the other two plain, so the level there
 rises and falls on its own clock edges. Each side's reset level is held by a
-flip-flop that the reset pin sets at once and that clears only after the own
-synchronizer has released and the other side has acknowledged, through three
-more flip-flops, that it has seen the reset. A pulse of any width on either pin
+flip-flop that the own synchronizer's last stage sets at once and that clears
+only after that synchronizer has released and the other side has
+acknowledged, through three more flip-flops, that it has seen the reset. The
+acknowledgement and the flush timer are cleared by one more two-stage
+synchronizer of the reset pin in the acknowledging domain, so that an
+acknowledgement left over from an earlier reset is never passed back. Each
+pin reaches only the asynchronous pins of these synchronizer chains, whose
+first stage feeds only the second. A pulse of any width on either pin
 therefore puts both sides of the input FIFO through the whole sequence.
 
 A core reset empties the FIFO by loading the read pointer from the

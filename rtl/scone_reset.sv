@@ -30,6 +30,7 @@ module scone_reset (
   logic core_seen;
   logic core_stop_next;
   logic core_stop_confirmed;
+  logic core_clear_stream;
 
   logic stream_sync_reset;
   logic stream_hold;
@@ -45,6 +46,7 @@ module scone_reset (
   logic flush_delay_3;
   logic flush_done_next;
   logic flush_confirmed;
+  logic stream_clear_core;
 
   // Synchronize the core reset
   scone_rst_sync #(.STAGES(2), .FORCE_VALUE(1'b1)) u_core_sync (
@@ -55,11 +57,13 @@ module scone_reset (
   );
 
   // Hold the core side until the stream side has stopped for this reset
+  // The synchronizer's last stage sets the hold at once; the pin reaches only the
+  // synchronizer chains.
   assign core_hold_next = core_hold && (core_sync_reset || !core_stop_seen);
 
   scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b1)) u_core_hold (
     .clk     (core_clk),
-    .force_n (core_rst_n),
+    .force_n (!core_sync_reset),
     .d       (core_hold_next),
     .q       (core_hold)
   );
@@ -97,9 +101,18 @@ module scone_reset (
   // in which a word would be written that the core side never flushes.
   assign core_stop_next = core_seen_second && core_seen;
 
-  scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b0)) u_core_stop (
+  // Clear the confirmation from the pin through a two-stage synchronizer on buf_clk,
+  // so a confirmation left over from an earlier reset is never passed back.
+  scone_rst_sync #(.STAGES(2), .FORCE_VALUE(1'b1)) u_core_clear (
     .clk     (buf_clk),
     .force_n (core_rst_n),
+    .d       (1'b0),
+    .q       (core_clear_stream)
+  );
+
+  scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b0)) u_core_stop (
+    .clk     (buf_clk),
+    .force_n (!core_clear_stream),
     .d       (core_stop_next),
     .q       (core_stop_confirmed)
   );
@@ -124,7 +137,7 @@ module scone_reset (
 
   scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b1)) u_stream_hold (
     .clk     (buf_clk),
-    .force_n (buf_rst_n),
+    .force_n (!stream_sync_reset),
     .d       (stream_hold_next),
     .q       (stream_hold)
   );
@@ -156,11 +169,19 @@ module scone_reset (
   );
 
   // Time the stream flush
-  // The first stage is cleared by buf_rst_n, so a new stream reset restarts the flush
-  // even when stream_seen never fell after the previous one.
-  scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b0)) u_flush_delay_1 (
+  // The first stage and the confirmation are cleared from the pin through a two-stage
+  // synchronizer on core_clk, so a new stream reset restarts the flush even when
+  // stream_seen never fell after the previous one.
+  scone_rst_sync #(.STAGES(2), .FORCE_VALUE(1'b1)) u_stream_clear (
     .clk     (core_clk),
     .force_n (buf_rst_n),
+    .d       (1'b0),
+    .q       (stream_clear_core)
+  );
+
+  scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b0)) u_flush_delay_1 (
+    .clk     (core_clk),
+    .force_n (!stream_clear_core),
     .d       (stream_seen),
     .q       (flush_delay_1)
   );
@@ -184,7 +205,7 @@ module scone_reset (
 
   scone_rst_sync #(.STAGES(1), .FORCE_VALUE(1'b0)) u_flush_done (
     .clk     (core_clk),
-    .force_n (buf_rst_n),
+    .force_n (!stream_clear_core),
     .d       (flush_done_next),
     .q       (flush_confirmed)
   );

@@ -611,6 +611,102 @@ module scone_sdm_tb;
     end
   end
 
+  // Core release timing
+  bit  timing_release = 0;
+  int  releases_timed = 0;
+  real core_fall_time = 0.0;
+  real buf_edge_time = 0.0;
+  real ready_rise_time = -1.0;
+  real timed_buf_edges [$];
+  real timed_core_edges [$];
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+
+  // Name both edges, because Verilator missed the changes of buf_rst_n with a plain @(buf_rst_n) here.
+  always @(posedge buf_rst_n or negedge buf_rst_n) buf_edge_time = $realtime;
+
+  always @(posedge buf_clk) if (timing_release) timed_buf_edges.push_back($realtime);
+  always @(posedge core_clk) if (timing_release) timed_core_edges.push_back($realtime);
+  always @(posedge s_axis_tready) if (timing_release && ready_rise_time < 0.0) ready_rise_time = $realtime;
+
+  // Find the time of the count-th core_clk edge after a time
+  function automatic real core_edge_after(real after, int count);
+    foreach (timed_core_edges[slot]) begin
+      if (timed_core_edges[slot] > after) count--;
+      if (count == 0) return timed_core_edges[slot];
+    end
+    return -1.0;
+  endfunction
+
+  // Find the number of the count-th buf_clk edge after a time, counted from the release
+  function automatic int buf_edge_after(real after, int count);
+    foreach (timed_buf_edges[slot]) begin
+      if (timed_buf_edges[slot] > after) count--;
+      if (count == 0) return slot + 1;
+    end
+    return -1;
+  endfunction
+
+  // Model the release of a core reset on the edges seen after it
+  function automatic int predicted_ready_edge();
+    real stop_time;
+    real stop_seen_time;
+    real hold_clear_time;
+
+    // Release the stop clear on the second buf_clk edge and set the stop on the third
+    if (timed_buf_edges.size() < 3) return -1;
+    stop_time = timed_buf_edges[2];
+
+    // Bring the stop back through three core_clk flip-flops
+    stop_seen_time = core_edge_after(stop_time, 3);
+    if (stop_seen_time < 0.0 || timed_core_edges.size() < 2) return -1;
+
+    // Clear the hold on the edge after the stop is seen and the own synchronizer has released
+    if (timed_core_edges[1] > stop_seen_time) stop_seen_time = timed_core_edges[1];
+    hold_clear_time = core_edge_after(stop_seen_time, 1);
+    if (hold_clear_time < 0.0) return -1;
+
+    // Pass the release through three buf_clk flip-flops to s_axis_tready
+    return buf_edge_after(hold_clear_time, 3);
+  endfunction
+
+  // Count the buf_clk edges from each release of a core reset alone to the rise of s_axis_tready.
+  // Skip a release when buf_rst_n moved within settle_time of the assertion or during the count,
+  // because the stream side's own sequence then holds s_axis_tready.
+  task automatic time_core_release();
+    real release_time = $realtime;
+    real length = release_time - core_fall_time;
+    int  measured = 0;
+    int  predicted;
+
+    timed_buf_edges.delete();
+    timed_core_edges.delete();
+    ready_rise_time = -1.0;
+    timing_release = 1;
+    repeat (17) @(posedge buf_clk);
+    timing_release = 0;
+    if (!buf_rst_n || buf_edge_time > core_fall_time - settle_time || core_fall_time > release_time) return;
+
+    // Compare the count with the model
+    if (ready_rise_time >= 0.0)
+      foreach (timed_buf_edges[slot]) if (timed_buf_edges[slot] <= ready_rise_time) measured++;
+    predicted = predicted_ready_edge();
+    releases_timed++;
+    note($sformatf("core_rst_n released after %0.2f ns: s_axis_tready rose at buf_clk edge %0d, model %0d",
+                   length, measured, predicted));
+    if (predicted < 0) fail("the release model ran out of clock edges");
+    else if (measured != predicted)
+      fail($sformatf("s_axis_tready rose at buf_clk edge %0d after the core_rst_n release, expected edge %0d",
+                     measured, predicted));
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge core_rst_n);
+      if (checking) time_core_release();
+    end
+  end
+
   // A segment whose last word entered the input FIFO less than one core period before a stream-side
   // reset cannot have left it, so it is lost. One that entered up to settle_time before may be lost.
   function automatic void mark_fifo_segments();
@@ -821,6 +917,7 @@ module scone_sdm_tb;
     note($sformatf("traffic done: %0d segments delivered, %0d discarded or lost, %0d err_packet pulses, %0d resets, %0d replays",
                    delivered_count, lost_segments, errors_seen, resets_done, replays));
     if (resets_done > 0) note($sformatf("%0d words were taken after core_rst_n fell and before s_axis_tready fell", early_words));
+    if (releases_timed > 0) note($sformatf("%0d core_rst_n releases timed against the reset sequence", releases_timed));
   endtask
 
   // Victim packets hold random payloads that must never reach a table or the LLR port.
@@ -1152,6 +1249,7 @@ module scone_sdm_tb;
     if (which == RESET_CORE) core_reset_at_update(config_case);
     finish_traffic();
     if (victims_sent != 12) fail("not every victim was sent");
+    if (which == RESET_CORE && releases_timed == 0) fail("no core_rst_n release was timed");
   endtask
 
   // Sweep each reset over one buf_clk period with the stream offering words
@@ -1187,6 +1285,7 @@ module scone_sdm_tb;
       void'(push_traffic_segments(1));
     end
     finish_traffic();
+    if (releases_timed == 0) fail("no core_rst_n release was timed");
   endtask
 
   // Both resets at random times and across the crossing of a word
