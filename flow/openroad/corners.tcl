@@ -23,6 +23,10 @@ set clock_gate_ladder {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
 set clock_port_buffer BUFx8_ASAP7_75t_L
 set clock_slew_limit 45.0
 set data_slew_limit 70.0
+# The routed stages size clock drivers down to 2 ps under the limit: the flow
+# times SS_aged, SS and FF, and in run full-6 the sign-off found 6 clock pins
+# at TT up to 46.1 ps.
+set clock_slew_repair_margin 2.0
 
 # Hold repair margin after the tree
 set hold_margin 10
@@ -162,9 +166,9 @@ proc report_paths {args} {
 # List the clock pins over the clock slew limit, worst first
 # Only register, gate and SRAM clock pins and the inputs of clock buffers
 # count, because those are the loads of the clock nets.
-proc clock_slew_violators {} {
+proc clock_slew_violators {{margin 0}} {
     global clock_slew_limit data_slew_limit
-    set_max_transition $clock_slew_limit [current_design]
+    set_max_transition [expr {$clock_slew_limit - $margin}] [current_design]
     utl::redirectStringBegin
     report_check_types -max_slew -violators
     set text [utl::redirectStringEnd]
@@ -234,12 +238,23 @@ proc add_clock_buffer {net loads master x y} {
     $buffer setPlacementStatus PLACED
 }
 
+# Read the flow SDC again on the parasitics in use
+# The port budgets count from the mean clock arrival, which an SDC read at
+# load time takes without wire parasitics: in run full-6 the ECO saw
+# llr_ready to can_issue pass at SS_aged while the sign-off, on the
+# extracted layout, found it 23.3 ps short.
+proc refresh_port_budgets {} {
+    read_flow_sdc
+    set_propagated_clock [all_clocks]
+    log_step "flow SDC read again on the present parasitics"
+}
+
 # Repair clock slew net by net
 # A net driven from its port gets a buffer at the pin, a clock buffer or
 # clock gate is sized up one step, and a net whose driver is at the largest
 # size has its loads split between two new buffers. An empty estimate keeps
 # the parasitics as they are, and splits can be left out.
-proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1}} {
+proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0}} {
     global clock_buffer_ladder clock_gate_ladder clock_port_buffer
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -249,8 +264,8 @@ proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1}} {
         if {$estimate ne ""} {
             estimate_parasitics $estimate
         }
-        set violators [clock_slew_violators]
-        log_step "clock slew repair round $round: [llength $violators] clock pins over the limit"
+        set violators [clock_slew_violators $margin]
+        log_step "clock slew repair round $round: [llength $violators] clock pins over the limit less $margin ps"
         if {[llength $violators] == 0} {
             return
         }

@@ -9,6 +9,7 @@ set_clock_layers
 # Time the routed layout with extracted parasitics
 log_step "extracting parasitics"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+refresh_port_budgets
 set report $pnr_dir/6_eco.rpt
 # The clock slew summary redirects the timer's report itself, so it is taken
 # before the report file is opened (UTL-0102 otherwise)
@@ -49,7 +50,9 @@ foreach inst [$block getInsts] {
 # New and resized cells are routed again, and every other wire stays.
 global_route -start_incremental
 log_step "repairing slew and capacitance"
-repair_design
+# With margins as in global route: in run full-6 the sign-off found 8 data
+# pins over 70 ps at SS_aged after an ECO without them.
+repair_design -slew_margin 10 -cap_margin 10
 log_step "repairing setup on SS_aged"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 log_step "repairing hold"
@@ -58,7 +61,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Size up the drivers of clock nets over the clock slew limit
 # Only sizing is done here, on the extracted parasitics, because a split
 # would move the latency of a routed subtree.
-repair_clock_slew 2 "" 0
+repair_clock_slew 2 "" 0 $clock_slew_repair_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -117,6 +120,7 @@ if {[file exists $drc_report]} {
     close $stream
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+refresh_port_budgets
 set clock_slew [clock_slew_summary]
 utl::teeFileAppendBegin $report
 puts "after the ECO"

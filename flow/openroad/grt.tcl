@@ -66,6 +66,7 @@ if {$overflow > 0} {
     error "global route left $overflow overflow, see $congestion_report"
 }
 estimate_parasitics -global_routing
+refresh_port_budgets
 log_step "routed, before repair"
 report_corners
 puts [clock_slew_summary]
@@ -93,7 +94,7 @@ repair_timing -hold -hold_margin $hold_margin
 # (EST-0104). On full-4's tree it brought the pins over 45 ps from 210 to 97,
 # and moved setup at SS_aged from +1.0 to -4.5 ps and hold at FF from +9.8
 # to +6.1 ps (trial grt-slew).
-repair_clock_slew 2 "" 0
+repair_clock_slew 2 "" 0 $clock_slew_repair_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -270,6 +270,25 @@ tapcell \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# Tap cells that overlap a box, as x ranges
+set tap_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set box [$inst getBBox]
+        lappend tap_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc taps_in {x1 y1 x2 y2} {
+    set found {}
+    foreach box $::tap_boxes {
+        lassign $box tap_x1 tap_y1 tap_x2 tap_y2
+        if {$tap_x2 > $x1 && $tap_x1 < $x2 && $tap_y2 > $y1 && $tap_y1 < $y2} {
+            lappend found [list $tap_x1 $tap_x2]
+        }
+    }
+    return $found
+}
+
 # Keep a band in front of each pin edge free of cells
 # With only the halo there, the detailed router found no path from some pins
 # of the west line-buffer column, whose M4 exits met the via stacks of the row
@@ -295,12 +314,45 @@ foreach inst [$block getInsts] {
     if {2 * $pin_x / $pins < [$box xMin] + [$box xMax]} {
         set x2 [expr {[snap_down [expr {[$box xMin] - $halo}] $core_x0 $site] - $cap}]
         set x1 [expr {$x2 - $band}]
+        set corner_x1 $x1
+        set corner_x2 [expr {[$box xMin] + $band}]
     } else {
         set x1 [expr {[snap_up [expr {[$box xMax] + $halo}] $core_x0 $site] + $cap}]
         set x2 [expr {$x1 + $band}]
+        set corner_x1 [expr {[$box xMax] - $band}]
+        set corner_x2 $x2
     }
     odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]
     log_step [format "%s pin edge kept free from %.3f to %.3f um" [$inst getName] [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+    # Keep the pin edge's inner corner free as well
+    # In run full-6, 74 of the 75 router markers lay within 1.7 um of lane 0
+    # metric A's lower pin-edge corner, whose last pins are 48 nm from the
+    # macro's edge, with the drivers of its nets placed just beyond the halo
+    # below it. The block reaches one band under the macro and two bands past
+    # the halo, on each end of the edge that does not face the core boundary.
+    # The rows there are whole, so the block is cut around their taps.
+    set corner_y [expr {$halo + 2 * $band}]
+    foreach {y1 y2} [list [snap_down [expr {[$box yMin] - $corner_y}] $core_y0 $row] [$box yMin] \
+                         [$box yMax] [snap_up [expr {[$box yMax] + $corner_y}] $core_y0 $row]] {
+        if {$y1 < $core_y0 || $y2 > $core_y1} {
+            continue
+        }
+        for {set y $y1} {$y < $y2} {incr y $row} {
+            set x $corner_x1
+            foreach tap [lsort -integer -index 0 [taps_in $corner_x1 $y $corner_x2 [expr {$y + $row}]]] {
+                lassign $tap tap_x1 tap_x2
+                if {$tap_x1 > $x} {
+                    odb::dbBlockage_create $block $x $y $tap_x1 [expr {$y + $row}]
+                }
+                set x [expr {max($x, $tap_x2)}]
+            }
+            if {$x < $corner_x2} {
+                odb::dbBlockage_create $block $x $y $corner_x2 [expr {$y + $row}]
+            }
+        }
+        log_step [format "%s pin-edge corner kept free at x %.3f to %.3f, y %.3f to %.3f um" [$inst getName] \
+            [expr {$corner_x1 / double($dbu)}] [expr {$corner_x2 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+    }
 }
 
 save_stage 2_macros
