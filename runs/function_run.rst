@@ -48,3 +48,69 @@ One survivor remains, and it is a listed weakness of the bench:
   holds, because the reset lasts until the stream side has answered. No test
   was found that reaches it, and the proof that the mutant changes no output
   did not finish. It was analysed by reasoning only.
+
+Run reset-fix
+-------------
+
+The sign-off of run full-6 failed the reset scheme of the crossings check,
+because both reset pins also reached one-stage registers of the reset unit
+whose outputs fed more than one flip-flop or a flip-flop of the other clock
+(the hold levels, the stop acknowledgement, the flush timer's first stage and
+the flush acknowledgement). The reset unit was changed after the RTL freeze
+with that report as its reason (design review, row 14). Each hold level is
+now set by the last stage of its own synchronizer, and the acknowledgements
+and the flush timer are cleared by a further two-stage synchronizer of the
+pin in the acknowledging domain.
+
+The crossings check reads the final layout database, so it was run on the
+floorplan database of the new netlist through a copy of
+``signoff/scone_sdm.toml`` outside the repository whose ``files.odb`` names
+``build/pnr/2_pins.odb``. That copy is no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item of ``signoff run --only crossings``
+     - full-6 (final netlist)
+     - reset-fix (floorplan netlist)
+   * - ``reset/core_rst_n``
+     - fail: ``u_flush_delay_1``, ``u_flush_done``, ``u_stream_hold`` and 2
+       more must feed one flip-flop of their own clock
+     - pass, 16 crossings
+   * - ``synchroniser/u_reset.u_core_hold.*``
+     - pass, 4 crossings
+     - pass, 4 crossings
+   * - items passed
+     - 5 of 7 (with the stale shift-mode entry)
+     - 8 of 8
+
+The first ``signoff run --only lock,design,bench,coverage,mutants`` on the
+changed RTL passed with a new survivor, the first stage of the stop
+acknowledgement's clear stuck unset (``rtl/scone_rst_sync.sv:39``, instance
+``u_reset.u_core_clear``). It releases the clear one ``buf_clk`` edge early,
+so the stream side leaves a core reset one edge early in some clock phases.
+The testbench now times every release of a core reset alone, from the
+release to the rise of ``s_axis_tready``, against a model of the documented
+sequence on the edges that it recorded. With it, run reset-fix
+(``--only bench,coverage,mutants -j 4``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bench runs passing
+     - 12 of 12, 4.7 s of simulation
+   * - core resets timed against the model
+     - 55 (34 in ``+test=core_reset``, 21 in ``+test=reset_phase``), all
+       at the model's edge (7 or 8, within the interface's twelve)
+   * - lines, branches covered
+     - 97.3%, 99.2%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 20 of 20
+
+The new survivor is caught in ``+test=reset_phase``, where in 13 of the 21
+releases ``s_axis_tready`` rose one or two edges before the model's edge.
+The packet decoder's survivor above remains. Gate-level simulation of the
+timing check was not run in reset-fix. It runs in the sign-off of the next
+layout run.

@@ -81,12 +81,19 @@ What is closed and what is open:
 
 ## RTL freeze
 
-The RTL is frozen at commit `eed94fd`, the last commit that changed `rtl/`.
-The outline derived from that netlist (core 224.37 x 149.58 um, die
-226.53 x 151.74 um) is now fixed in `flow/openroad/floorplan.tcl`. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-named with it in the commit and in `doc/design_review.rst`. Coverage (90% of
-lines and branches) and mutants run in CI on every change.
+The RTL was frozen at commit `eed94fd`. The outline derived from that
+netlist (core 224.37 x 149.58 um, die 226.53 x 151.74 um) is fixed in
+`flow/openroad/floorplan.tcl`. A later RTL change needs a reason from a
+report, a review or a failing test, and is named with it in the commit and in
+`doc/design_review.rst`. Coverage (90% of lines and branches) and mutants run
+in CI on every change.
+
+Changes after the freeze, each with its reason (the RTL of every layout run
+from full-7 on is that of `b4671ce`):
+
+| commit | change | reason |
+|---|---|---|
+| `b4671ce` | reset unit: the pins reach only two-stage synchronizer chains; the hold levels are set by their own synchronizer, and the acknowledgements and the flush timer are cleared through a further two-stage synchronizer | the reset scheme of the sign-off crossings check in run full-6 (design review, row 14; `runs/function_run.rst`, run reset-fix) |
 
 ## Layout of the repository
 
