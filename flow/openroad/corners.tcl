@@ -249,6 +249,28 @@ proc refresh_port_budgets {} {
     log_step "flow SDC read again on the present parasitics"
 }
 
+# Extract the routed wires and time every corner on them
+# The extractor's parasitics reach none of the loaded corners: in run full-7
+# the ECO timed every net without wire capacitance (setup +75.1 ps at
+# SS_aged, where the same database read back from SPEF gives -3.0 ps). They
+# are passed through a SPEF file, and a net without wire capacitance stops
+# the stage.
+proc extract_routed_parasitics {spef} {
+    global platform_dir timing_corners
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    refresh_port_budgets
+    set net [get_nets llr_ready]
+    foreach corner $timing_corners {
+        set wire_cap [$net wire_capacitance [sta::find_scene $corner] max]
+        if {$wire_cap <= 0} {
+            error "no wire capacitance on llr_ready at $corner after reading $spef"
+        }
+    }
+    log_step "parasitics read from $spef"
+}
+
 # Repair clock slew net by net
 # A net driven from its port gets a buffer at the pin, a clock buffer or
 # clock gate is sized up one step, and a net whose driver is at the largest

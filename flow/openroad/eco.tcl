@@ -8,8 +8,7 @@ set_clock_layers
 
 # Time the routed layout with extracted parasitics
 log_step "extracting parasitics"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-refresh_port_budgets
+extract_routed_parasitics $pnr_dir/6_route.spef
 set report $pnr_dir/6_eco.rpt
 # The clock slew summary redirects the timer's report itself, so it is taken
 # before the report file is opened (UTL-0102 otherwise)
@@ -119,8 +118,7 @@ if {[file exists $drc_report]} {
     }
     close $stream
 }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-refresh_port_budgets
+extract_routed_parasitics $pnr_dir/6_eco.spef
 set clock_slew [clock_slew_summary]
 utl::teeFileAppendBegin $report
 puts "after the ECO"

@@ -35,8 +35,7 @@ if {[file exists $drc_report]} {
 }
 
 # Extract after saving, because extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-refresh_port_budgets
+extract_routed_parasitics $pnr_dir/6_route.spef
 set report $pnr_dir/6_route.rpt
 log_step "writing $report"
 utl::teeFileBegin $report
