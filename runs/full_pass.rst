@@ -607,3 +607,108 @@ entry matched nothing and failed. ``signoff run --only crossings`` on
 full-6's final netlist with the entry removed no longer reports it (5 of 7
 items passed; the other failing item was the stale pending row for it, now
 removed); the reset item stands. That partial run is no sign-off.
+
+Run full-7
+----------
+
+Run full-7 is one uninterrupted ``make signoff THREADS=8`` in a fresh clone
+of commit ``3239ba8`` with an empty build folder and an empty home, from the
+technology set-up and synthesis to the sign-off verdict, in 2 hours. It
+carries three changes over full-6:
+
+- The reset unit change after the freeze (run reset-fix in
+  ``function_run.rst``).
+- A cell-free block at the inner end of every macro pin edge, one band under
+  the macro and two bands past the halo, cut around the taps. In full-6, 74
+  of the 75 router markers lay at lane 0 metric A's lower pin-edge corner,
+  whose last pins are 48 nm from the macro's edge, with the drivers of its
+  nets packed just below the halo.
+- The flow SDC read again on the routed estimates and extracted parasitics,
+  a 10% slew and capacitance margin in the ECO, and clock drivers sized to
+  2 ps under the limit after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-6
+     - full-7
+   * - placed worst slack (flow SDC)
+     - -14.3 ps
+     - +58.7 ps; +8.5 ps after repair
+   * - after the tree, SS_aged setup and FF hold
+     - -29.2 / +4.4 ps
+     - -20.9 / +1.9 ps, 78,686 instances
+   * - global route, SS_aged setup and FF hold
+     - -1.4 / +3.4 ps, overflow 0
+     - +0.7 / +5.4 ps, overflow 0, 79,114 instances
+   * - clock pins over 45 ps at global route
+     - 148 (55.8 ps)
+     - 58 (53.4 ps); 225 before the sizing
+   * - detailed routing
+     - 95 min, 6 markers after 32 iterations
+     - 30 min, 2 markers after 32 iterations
+   * - after the ECO
+     - 75 markers, 80,520 instances
+     - 3 markers, 80,765 instances
+
+The corner blocks held no cell after global route. Detailed routing went
+from 25,750 markers in the first iteration to 4 by the twentieth and 2 at
+the end, both M2 spacing at metric B's west edge. The ECO touched 6,666 nets
+and left 3 markers of the same kind.
+
+Sign-off (``signoff run signoff/scone_sdm.toml``, whole, with the pending
+rows of full-6): ``SIGNOFF FAIL``, 21 passed; failed crossings, lvs, clocks
+and record; open routing, slack and electrical. The crossings and lvs
+failures, and one of the two clocks items, were full-6 pending rows under
+which nothing failed any more: the reset crossings pass (16), LVS finds no
+short, and no clock pin is over 45 ps. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full-6
+     - full-7
+   * - slack, setup func SS_aged
+     - -23.3 ps, ``llr_ready`` to ``can_issue``
+     - -2.9 ps, the same path
+   * - slack, hold
+     - +2.2 ps
+     - +0.9 ps
+   * - electrical, data slew
+     - 8 pins over 70 ps at SS_aged, worst 83.4 ps
+     - 14 pins, worst 93.3 ps at ``place26930/A``
+   * - clocks
+     - 6 pins over 45 ps at TT (46.1 ps)
+     - slew passes; ``err_packet`` register 51.8 ps after the port
+       registers' mean (limit 50 ps)
+   * - routing, lvs
+     - 75 markers, 2 shorts
+     - 3 M2 spacing markers at metric B's west edge, LVS passes
+   * - record
+     - written
+     - fails: setup slack, wire length (440,640 um) and excepted endpoints
+       moved more than 2% from full-6
+   * - power
+     - 84.4 mW
+     - 84.4 mW, IR passes
+
+Own checks of full-7: floorplan targets (51.80%, 1.500:1), SLVT (0.72% of
+80,765), scan shift through all eight chains of the final netlist, flat
+timing func FF (setup +278.1, hold +0.9 ps), shift SS_aged (+796.6,
++38.2 ps) and shift FF (+908.9, +11.2 ps) pass. Flat timing func SS_aged
+fails (-2.9 ps, ``llr_ready`` to ``can_issue``), and the clock trunk layer
+check on the routed wires fails (156 of 511 trunk nets, 810.9 um below M6:
+592.8 um on M5, 97.8 on M4, 94.3 on M3, 26.1 on M2).
+
+The ECO's report disagreed with sign-off on the one setup miss (+75.1 ps
+against -2.9 ps), and a session on the ECO database showed why: after
+``extract_parasitics`` with the three corners loaded, every net had no wire
+capacitance (``report_net llr_ready``: wire capacitance 0.000), so the route
+report and the ECO timed and repaired the routed layout on pin loads alone.
+Written to SPEF and read back, the same parasitics give -3.0 ps at SS_aged
+and +1.0 ps hold at FF, as sign-off does. The route and ECO stages now pass
+the extraction through SPEF and stop if a net has no wire capacitance. This
+also explains the ECO's hold repair in full-6, which worked on the same
+zero-wire timing.

@@ -82,8 +82,9 @@ folder and are not kept in the repository.
      - "SLVT share 33.33% of 58622 instances", FAIL, exit 1
    * - flat timing (``scripts/flat_timing.tcl``)
      - a netlist and SPEF that do not exist
-     - "missing ... none.v", FAIL, exit 1; not yet run on a final netlist,
-       so a slack miss has not been seen to fail it
+     - "missing ... none.v", FAIL, exit 1; on the final netlists of runs
+       full-6 and full-7 it failed on real slack misses at func SS_aged
+       (-23.3 and -2.9 ps)
    * - flow: line-buffer pin across a router box (macro stage)
      - the south line buffers unmirrored (R0), as before this check
      - macro stage stopped, "line-buffer pins across a boundary of the
@@ -100,3 +101,8 @@ folder and are not kept in the repository.
      - macro stage stopped, "278 macro pins off the M4 track centres, first
        u_lb0.u_mem/rd_out[0] ..."; the stop for no fitting row within 40 has
        not been triggered
+   * - flow: wire capacitance after extraction (route and ECO stages)
+     - a session on run full-7's ECO database whose SPEF write and read were
+       replaced by empty procedures, as the stages extracted before
+     - stopped, "no wire capacitance on llr_ready at SS_aged after reading
+       ..."

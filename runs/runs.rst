@@ -144,3 +144,13 @@ named in the last column.
      - 80,520
      - 226.53 x 151.74, 51.8%
      - ``full_pass.rst``
+   * - full-7 (``make signoff`` from a clean checkout, uninterrupted)
+     - sign-off verdict: SIGNOFF FAIL, 21 checks passed, 4 failed, 3 open
+     - -2.9 (sign-off, one input-port path)
+     - -2.9
+     - +0.9 (sign-off)
+     - 0
+     - 3 router markers, DRC deck pass, LVS pass
+     - 80,765
+     - 226.53 x 151.74, 51.8%
+     - ``full_pass.rst``
