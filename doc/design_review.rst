@@ -80,10 +80,11 @@ the run records in ``runs/`` (run ``function`` is in
      - medium
      - ``scan_in`` and ``scan_out`` are ANDed with ``test_mode`` at the
        boundary.
-     - partly closed by run full-6: the sdc check passed (23 of 23 items)
-       and the one func-mode slack miss is ``llr_ready`` to ``can_issue``,
-       not a scan port; the per-port lists of the func timing reports were
-       not read for scan ports
+     - partly closed by runs full-6 and full-8: the sdc check passed (23 of
+       23 items) in both; in full-8 func timing passed at every corner, and
+       its worst-path reports (20 setup and 15 hold paths a corner) name no
+       scan or test port. The timing of each scan port on its own was not
+       listed or read
    * - 8
      - The size estimate left out the kit's overheads, so the 52% outline
        was too small.

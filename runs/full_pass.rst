@@ -712,3 +712,90 @@ and +1.0 ps hold at FF, as sign-off does. The route and ECO stages now pass
 the extraction through SPEF and stop if a net has no wire capacitance. This
 also explains the ECO's hold repair in full-6, which worked on the same
 zero-wire timing.
+
+Run full-8
+----------
+
+Run full-8 is the second uninterrupted ``make signoff THREADS=8`` from a
+fresh clone (commit ``1807dc1``, empty build folder and home,
+``SIGNOFF_ARGS=--record``), 1 hour 36 minutes from the technology set-up to
+the verdict. Its one change over full-7 is that the route and ECO stages
+time the routed layout on the extracted wires, passed through SPEF. The
+stages up to global route gave the same figures as in full-7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-7
+     - full-8
+   * - routed, before the ECO (flow), SS_aged setup and FF hold
+     - +75.1 / -49.7 ps (no wire capacitance)
+     - +12.6 / -0.0 ps
+   * - ECO repairs
+     - 6,666 nets touched
+     - 96 slew violations, 729 hold endpoints (10 ps margin), 3,295 nets
+       touched
+   * - after the ECO (flow), SS_aged setup and FF hold
+     - +75.1 / -12.2 ps (no wire capacitance)
+     - +13.2 / +8.7 ps, 79,977 instances
+   * - router markers after routing and after the ECO
+     - 2 and 3
+     - 1 and 3
+
+Sign-off (``signoff run signoff/scone_sdm.toml -j 8 --record``, whole, with
+the pending rows of full-7): ``SIGNOFF FAIL``, 24 passed; failed slack and
+clocks, open routing and electrical; not applicable frozen, antenna,
+rebuilt, levels, faults and record (figures written to ``runs/signoff.csv``).
+The slack failure is the full-7 pending row under which nothing fails any
+more: setup is +25.5 ps and hold +8.2 ps. The clocks failure is the port skew at SS,
+which the full-7 row, written for SS_aged only, did not name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full-7
+     - full-8
+   * - slack, setup and hold
+     - -2.9 / +0.9 ps
+     - +25.5 / +8.2 ps, passes
+   * - electrical, data slew
+     - 14 pins at SS_aged, worst 93.3 ps
+     - 13 pins at SS_aged and 7 at SS, worst 77.4 ps at ``place26933/A``
+   * - clocks, port skew
+     - ``err_packet`` 51.8 ps after the mean at SS_aged
+     - 53.2 ps at SS_aged and 50.1 ps at SS (limit 50 ps)
+   * - routing
+     - 3 M2 spacing markers at metric B's west edge
+     - 3, all at lane 1 metric B's west edge
+   * - lvs, crossings, lock
+     - pass, pass, not compared (no lock beside the clone)
+     - pass, pass, pass
+   * - power
+     - 84.4 mW
+     - 84.4 mW, IR passes
+
+Own checks of full-8: floorplan targets (51.80%, 1.500:1), SLVT (0.77% of
+79,977), scan shift through all eight chains of the final netlist, and flat
+timing func SS_aged (setup +25.5, hold +26.1 ps), func FF (+277.5,
++8.2 ps), shift SS_aged (+794.7, +38.1 ps) and shift FF (+909.0, +11.0 ps)
+pass. The clock trunk layer check on the routed wires fails (153 of 511
+trunk nets, 807.2 um below M6 outside pin access: 587.7 um on M5, 103.0 on
+M4, 96.0 on M3, 20.6 on M2). The longest pieces are vertical M5 runs of
+the upper ``core_clk`` net ``clknet_1_0_0_core_clk`` at x = 88.5 um, just
+west of the metric A halos, where the detailed router left the M7 guide.
+
+What the misses point to, read from the final database and not yet tried:
+
+- The ``err_packet`` register sits at (77.4, 95.6) um, 43 um from its leaf
+  buffer ``clkbuf_leaf_19_core_clk_regs`` (BUFx12, 8 sinks), so its clock
+  comes late. The tree's sink clusters are not bounded in diameter.
+- The three M2 markers and full-7's are the via landings of nets that climb
+  along metric B's west edge on M3, 13 nm from the macro's M2 obstruction.
+  The drivers of those ``wd_in`` nets sit below the macro (for example
+  ``place26450`` at x = 174.9 um, under the edge). A thin routing block on
+  M2 and M3 along each pin edge would keep the landings off the edge.
+- The data slew misses are on placement buffers after the ECO's repair with
+  a 10% margin; the ECO does not report slew per corner before the router
+  runs again.

@@ -154,3 +154,13 @@ named in the last column.
      - 80,765
      - 226.53 x 151.74, 51.8%
      - ``full_pass.rst``
+   * - full-8 (``make signoff`` from a clean checkout, uninterrupted)
+     - sign-off verdict: SIGNOFF FAIL, 24 checks passed, 2 failed, 2 open
+     - +25.5 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 3 router markers, DRC deck pass, LVS pass
+     - 79,977
+     - 226.53 x 151.74, 51.8%
+     - ``full_pass.rst``

@@ -8,45 +8,48 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Final layout, run full-6: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
+![Final layout, run full-8: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
 
-The layout above is the final database of run full-6 (`runs/full_pass.rst`).
+The layout above is the final database of run full-8 (`runs/full_pass.rst`).
 Flip-flops are coloured by unit (ingest purple, packet decoder red, decode
 green, transpose orange, lane 0 blue, lane 1 teal, output yellow); logic
 cells lost their unit names in flat synthesis and are not drawn.
 
 ## Status
 
-The design is **not signed off**. Run full-6 (`make signoff` in a clean
-clone, resumed from the macro stage, `runs/full_pass.rst`) went through
-every stage to GDS and the hand-off views, ran the own checks and the
-sign-off command in both modes at every corner, and got the verdict
-`SIGNOFF FAIL`: 22 checks passed, and crossings, routing, lvs, slack, clocks
-and electrical failed; each miss stands in `signoff/pending` with its
-figure. Own checks of that run: floorplan targets, SLVT share, scan shift on
-the final netlist and flat timing of func at FF and of shift at SS_aged and
-FF passed; flat timing of func at SS_aged (-23.3 ps, the same input-port
-path as sign-off) and the clock trunk layer check on the routed wires
-failed.
+The design is **not signed off**. Run full-8 was one uninterrupted
+`make signoff THREADS=8` in a fresh clone with an empty build folder
+(1 hour 36 minutes): synthesis, floorplan, scan, placement, clock tree,
+global and detailed routing, ECO, fill, GDS, the hand-off views, the own
+checks and the sign-off command in both modes at every corner. Its verdict
+is `SIGNOFF FAIL`: 24 checks passed, slack and clocks failed, routing and
+electrical are open. The slack failure is a pending row from the run before
+under which nothing fails any more (setup and hold now pass), and every
+other miss stands in `signoff/pending` with its figure. Own checks of that
+run: floorplan targets, SLVT share, scan shift on the final netlist and flat
+timing in both modes at SS_aged and FF passed; the clock trunk layer check
+on the routed wires failed.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, run function and full-6 |
-| bench runs on the RTL | 12 of 12 pass | full-6, and CI |
-| coverage, 90% of lines and branches | 97.3% and 99.2% | run function, and CI |
-| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | run function, full-6 |
+| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, full-8 |
+| bench runs on the RTL | 12 of 12 pass | full-8, and CI |
+| coverage, 90% of lines and branches | 97.3% and 99.2% | full-8, and CI |
+| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | full-8, and CI |
 | latency from stage 0 to the LLR port, at most 12 cycles | 11 | `tests/latency` |
-| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, full-6 |
-| metric update gap, at most 900 cycles (interface) | 792 cycles | bench `+test=metric`, full-6 |
-| setup on aged views, hold on fresh views, both modes | not met: setup -23.3 ps at SS_aged in func, one endpoint (`llr_ready` to `can_issue`); hold +2.2 ps worst, met | full-6 sign-off |
-| slew 70 ps on data nets | not met: 8 pins over at SS_aged, worst 83.4 ps | full-6 sign-off |
-| slew 45 ps on clock nets | not met: 6 of 12,095 clock pins over at TT, worst 46.1 ps | full-6 sign-off |
-| clock trunks on M6 and M7 only | not met on the routed wires: 148 of 518 trunk nets have 869 um below M6 outside pin access (639 um on M5); met on the global route guides | full-6, own check |
-| SLVT at most 28% of instances | 0.79% of 80,520 instances | full-6, own check |
-| planned size about 48,000 instances | 51,106 cells synthesized; 80,520 instances in the final layout | full-6 |
-| die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, core 1.500:1, 51.81% | full-6, own check |
-| detailed routing, DRC, LVS, antennas | routing: 75 router markers at the metric A pin edges; DRC passes (the deck on 74 of 368 windows); LVS: 2 shorts at the same place; antennas not applicable (the kit has no antenna rules) | full-6 sign-off |
-| static IR drop 2% per rail | passes; power 84.4 mW at the workload | full-6 sign-off |
+| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, full-8 |
+| metric update gap, at most 900 cycles (interface) | 794 cycles | bench `+test=metric`, full-8 |
+| setup on aged views, hold on fresh views, both modes | met: setup +25.5 ps (func, SS_aged), hold +8.2 ps | full-8 sign-off and own flat timing |
+| slew 70 ps on data nets | not met: 13 pins over at SS_aged and 7 at SS, worst 77.4 ps | full-8 sign-off |
+| slew 45 ps on clock nets | met at every corner | full-8 sign-off |
+| port registers' clock within 50 ps of their mean | not met: `err_packet` 53.2 ps late at SS_aged, 50.1 ps at SS | full-8 sign-off |
+| clock trunks on M6 and M7 only | not met on the routed wires: 153 of 511 trunk nets have 807 um below M6 outside pin access (588 um on M5); met on the global route guides | full-8, own check |
+| SLVT at most 28% of instances | 0.77% of 79,977 instances | full-8, own check |
+| planned size about 48,000 instances | 51,103 cells synthesized; 79,977 instances in the final layout | full-8 |
+| die 1.5:1 at 52% starting utilization, fixed at freeze | 226.53 x 151.74 um, core 1.500:1, 51.80% | full-8, own check |
+| detailed routing, DRC, LVS, antennas | routing: 3 router markers (M2 spacing at lane 1 metric B's west edge); DRC passes (the deck on 74 of 368 windows); LVS passes; antennas not applicable (the kit has no antenna rules) | full-8 sign-off |
+| reset and clock-domain crossings | pass (16 reset crossings, Gray pointers, FIFO words, reset handshakes) | full-8 sign-off |
+| static IR drop 2% per rail | passes; power 84.4 mW at the workload | full-8 sign-off |
 | signals on M1 to M7, M8 and M9 for power | routed signals on M2 to M5 and clocks on M6 and M7 at global route | full-1 |
 
 What is closed and what is open:
@@ -54,30 +57,29 @@ What is closed and what is open:
 - Closed: the interface and the specification, the reference model and its
   vectors, the RTL of every unit at full size, the top-level testbench,
   mutants and coverage, the latency and four-state tests, and the flow from
-  synthesis through clock tree, global and detailed routing, ECO, fill and
-  GDS to the hand-off views. In full-6 the sign-off checks lock, size,
-  placement, structure, design, bench, equiv, coverage, grid, power,
-  parasitics, corners, macros, gatesim, ir, constrained, exceptions, sdc,
-  rtl, mutants, drc and goals passed.
-- Open (`signoff/pending`, figures of full-6): 75 router markers and 2 LVS
-  shorts at the inner corners of the metric A macros' pin edges; setup
-  -23.3 ps on one input-port path; 8 data pins over 70 ps; 6 clock pins
-  over 45 ps at TT; the reset crossings: the raw resets also reach
-  one-stage forced registers of the reset unit, whose outputs feed more
-  than one flip-flop. (The run's second crossing miss, a shift-mode entry
-  that the command never matches, was removed from the configuration
-  afterwards and checked with `signoff run --only crossings`.) The own clock trunk layer check fails on the routed
-  wires, because the detailed router takes one layer range for every net
-  and left parts of 148 trunk nets on M2 to M5.
+  synthesis to the hand-off views. In full-8 the sign-off checks lock, size,
+  placement, structure, design, bench, equiv, coverage, grid, lvs,
+  crossings, parasitics, corners, power, macros, gatesim, constrained,
+  exceptions, sdc, ir, mutants, rtl, drc and goals passed.
+- Open (`signoff/pending`, figures of full-8): 3 router markers at lane 1
+  metric B's west edge; 13 data pins over 70 ps; the `err_packet`
+  register's clock 53.2 ps after the port registers' mean. The own clock
+  trunk layer check fails on the routed wires, because the detailed router
+  takes one layer range for every net and left parts of 153 trunk nets on
+  M2 to M5. The likely causes of each, read from the final database and not
+  yet tried, are in `runs/full_pass.rst` (run full-8).
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count), judged unreachable in
   functional mode by reasoning only (`runs/function_run.rst`). The front unit
   test does not reach three reset hazards that need metastability or a window
-  near 1 ns; they were covered by reasoning. The layout has 80,520 instances
+  near 1 ns; they were covered by reasoning. The layout has 79,977 instances
   against a plan of about 48,000 (clock tree, hold and repair buffers). The
   DRC check ran the deck on 74 of the die's 368 windows. The flow's repair
   SDC times the scan chain ends against `core_clk` at 1 GHz, which neither
-  sign-off mode does.
+  sign-off mode does. Until run full-8 the route and ECO stages timed the
+  routed layout without wire capacitance (the extractor's parasitics reached
+  none of the loaded corners); the stages of full-6 and full-7 repaired on
+  that timing.
 
 ## RTL freeze
 
@@ -127,6 +129,10 @@ Make the build folder a link to a cache folder, then run the stages:
     make final THREADS=8           # clock tree, global and detailed route, ECO, fill, GDS
     make views                     # hand-off views in build/views
     make signoff THREADS=8         # everything above, the own checks and the sign-off command
+
+`SIGNOFF_ARGS=--record make signoff THREADS=8` also writes the run's figures
+to `runs/signoff.csv`, against which the sign-off command compares later
+runs (run full-8 was made this way).
 
 A stage is rerun only when the content of its inputs changes. The technology
 set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
