@@ -786,6 +786,11 @@ M4, 96.0 on M3, 20.6 on M2). The longest pieces are vertical M5 runs of
 the upper ``core_clk`` net ``clknet_1_0_0_core_clk`` at x = 88.5 um, just
 west of the metric A halos, where the detailed router left the M7 guide.
 
+With the pending rows rewritten from these figures, ``signoff run
+--only slack,clocks,electrical,routing`` on full-8's layout gives ``SIGNOFF
+PARTIAL``: slack passes, and clocks, electrical and routing are open with
+every failing item under a row. No whole run was made with those rows.
+
 What the misses point to, read from the final database and not yet tried:
 
 - The ``err_packet`` register sits at (77.4, 95.6) um, 43 um from its leaf
