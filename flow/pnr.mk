@@ -104,6 +104,7 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/.route.sha256 $(PNR_DIR)/5_grt.odb
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/.eco.sha256 $(PNR_DIR)/6_route.odb
 	$(call pnr_run,eco,1)
 	$(call pnr_run,eco,2)
+	$(call pnr_run,eco,3)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
 	$(call pnr_run,fill)

@@ -12,6 +12,12 @@ source $flow_dir/corners.tcl
 # SPEF extracted after the stage before it was saved, and extracts only
 # after saving its own database.
 set round [env_or ECO_ROUND 1]
+# Repair margins for the moves of the ECO's own route
+# In trial e1 the second round started at +23.1 ps of setup at SS_aged and
+# repaired hold at FF to 3 ps on the extracted wires. After its route they
+# read +18.7 ps and -2.5 ps.
+set eco_setup_margin 10.0
+set hold_margin 6
 set clean_mark $pnr_dir/6_eco.clean
 if {$round == 1} {
     file delete $clean_mark
@@ -45,10 +51,78 @@ utl::teeFileEnd
 # left pins that the extracted wires put over the limit: in run base-9 the
 # ECO's repair passed place26930/A, which then read 78.9 ps at SS_aged both
 # in the flow and at sign-off, behind a BUFx2 driving 47 um. Each driver of
-# such a pin, if it is a buffer or an inverter, moves one size up in its own
-# family and threshold flavour, on the parasitics already read.
-set data_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
-set data_inverter_ladder {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+# such a pin moves one drive strength up in its own family and threshold
+# flavour (BUFx2 to BUFx3, AND4x1 to AND4x2), on the
+# parasitics already read. Sizing keeps the driver's wire, so the extracted
+# wire that showed the miss is still the one that the new size drives.
+proc drive_strength {size} {
+    if {![regexp {^x(p?)([0-9]+)} $size -> fraction digits]} {
+        return ""
+    }
+    return [expr {$fraction eq "p" ? double("0.$digits") : double($digits)}]
+}
+
+# Index the library's masters by family and flavour, each list by strength
+proc drive_families {} {
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^([A-Za-z0-9]+?)(x[p0-9][0-9a-z]*)(_ASAP7_75t_[A-Z]+)$} $name -> family size flavour]} {
+                continue
+            }
+            set strength [drive_strength $size]
+            if {$strength eq ""} {
+                continue
+            }
+            dict lappend families $family$flavour [list $strength $name]
+        }
+    }
+    dict for {key sizes} $families {
+        dict set families $key [lsort -real -index 0 $sizes]
+    }
+    return $families
+}
+
+# The next master up in a family, or NULL
+# A size that the don't-use list bars is taken only where the present size
+# is barred by the same pattern, so that a scan flop may grow into the next
+# scan flop but no weak xp cell is brought in.
+proc next_drive_master {families master} {
+    global dont_use_cells
+    # Keep registers, latches and clock gates at their size. With them sized
+    # too, the ECO's route of trial e1 stopped on the output net of a scan
+    # flop (DRT-0218, guide not connected to design), the one cell on that
+    # net that the sizing could have changed.
+    foreach pattern {DFF* SDF* DHL* DLL* ICG*} {
+        if {[string match $pattern $master]} {
+            return NULL
+        }
+    }
+    if {![regexp {^([A-Za-z0-9]+?)(x[p0-9][0-9a-z]*)(_ASAP7_75t_[A-Z]+)$} $master -> family size flavour]} {
+        return NULL
+    }
+    if {![dict exists $families $family$flavour]} {
+        return NULL
+    }
+    set strength [drive_strength $size]
+    foreach item [dict get $families $family$flavour] {
+        lassign $item next_strength name
+        if {$next_strength <= $strength} {
+            continue
+        }
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name] && ![string match $pattern $master]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            return [[ord::get_db] findMaster $name]
+        }
+    }
+    return NULL
+}
 
 proc data_slew_violators {margin} {
     global data_slew_limit
@@ -83,8 +157,7 @@ proc data_slew_violators {margin} {
 }
 
 proc repair_data_slew {rounds margin} {
-    global data_buffer_ladder data_inverter_ladder
-    set db [ord::get_db]
+    set families [drive_families]
     for {set round 1} {$round <= $rounds} {incr round} {
         set violators [data_slew_violators $margin]
         log_step "data slew repair round $round: [llength $violators] data pins over the limit less $margin ps"
@@ -102,15 +175,8 @@ proc repair_data_slew {rounds margin} {
         set resized 0
         set kept {}
         dict for {name inst} $drivers {
-            set master [[$inst getMaster] getName]
-            if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
-                lappend kept $name
-                continue
-            }
-            set ladder [expr {[string match INV* $size] ? $data_inverter_ladder : $data_buffer_ladder}]
-            set step [lsearch -exact $ladder $size]
-            set next [expr {$step >= 0 ? [$db findMaster [lindex $ladder [expr {$step + 1}]]$flavour] : "NULL"}]
-            if {$step < 0 || $next eq "NULL"} {
+            set next [next_drive_master $families [[$inst getMaster] getName]]
+            if {$next eq "NULL"} {
                 lappend kept $name
                 continue
             }
@@ -150,6 +216,7 @@ proc eco_violations {} {
 # New and resized cells are routed again, and every other wire stays.
 proc eco_round {round} {
     global pnr_dir clock_slew_repair_margin signal_min_layer signal_max_layer
+    global data_slew_limit eco_setup_margin
     global clock_trunk_min_layer clock_trunk_max_layer
     set block [ord::get_db_block]
 
@@ -160,11 +227,24 @@ proc eco_round {round} {
     }
 
     global_route -start_incremental
-    log_step "round $round: repairing slew and capacitance"
-    # Repair slew to 20% under the limit: in run base-9 the sign-off found 21
-    # data pins up to 78.7 ps at SS_aged after a repair to 10% under it, on
-    # wires that the ECO's own route had moved.
-    repair_design -slew_margin 20 -cap_margin 10
+    # Size first, on the extracted wires
+    # Sizing keeps each wire, so its extracted figure still holds. In run
+    # full-9-eco the second round's repair_design, asked for 20% under the
+    # limit, buffered 71 nets on its own wire estimates instead: two of its
+    # buffers (wire43013, wire43014) cost 30 ps on the one path that then
+    # missed setup by 1.6 ps, and the net behind another (wire42998) read
+    # 73.6 ps once routed. Every driver of a data pin that reads over the
+    # resizer's target (20% under the limit) is sized up first.
+    log_step "round $round: sizing drivers of data pins over the repair target"
+    repair_data_slew 3 [expr {$data_slew_limit * 0.2}]
+    # Buffer what sizing could not mend
+    # The first round buffers to 20% under the limit; in run base-9 the
+    # sign-off found 21 data pins up to 78.7 ps at SS_aged after a repair
+    # to 10% under it, on wires that the ECO's own route had moved. Later
+    # rounds buffer only what is over the limit itself.
+    set slew_margin [expr {$round == 1 ? 20 : 0}]
+    log_step "round $round: repairing slew and capacitance, slew margin $slew_margin%"
+    repair_design -slew_margin $slew_margin -cap_margin 10
 
     # Repair the clock nets over the clock slew limit before setup and hold
     # A driver is sized up, and a leaf net whose driver is already at the
@@ -173,10 +253,15 @@ proc eco_round {round} {
     # bring down. A split moves the latency of the leaf's registers by a
     # buffer, so setup and hold are repaired after it.
     repair_clock_slew 2 "" 1 $clock_slew_repair_margin
-    log_step "round $round: repairing setup on SS_aged"
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    # Repair setup to a margin
+    # The ECO's own route moves wires after the repair: in run full-9-eco
+    # the second round repaired to +1.7 ps and the routed result read -1.6.
+    log_step "round $round: repairing setup on SS_aged, margin $eco_setup_margin ps"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
     log_step "round $round: repairing hold"
     repair_hold
+    # New and moved nets are timed on estimates, so their drivers are sized
+    # to a smaller margin
     repair_data_slew 3 7.0
     detailed_placement
     optimize_mirroring
