@@ -144,6 +144,18 @@ proc group_head_usable {head} {
         if {[$iterm isOutputSignal]} {
             continue
         }
+        # An SRAM's tap buffer may hang on a leaf, since its chain is grown to
+        # the target after the balancing. The tree builder's dummy loads,
+        # whose outputs are left open, kept every ungated leaf of run full-9
+        # out of the balancing, 35 ps ahead of the target.
+        set load [$iterm getInst]
+        if {[string match sram_clkbuf_* [$load getName]]} {
+            continue
+        }
+        set load_output [$load findITerm Y]
+        if {$load_output ne "NULL" && [$load_output getNet] eq "NULL"} {
+            continue
+        }
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock] || [string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
             return 0
@@ -245,12 +257,6 @@ proc balance_clock_groups {clock corner master} {
     log_step "$clock: $added delay buffers in front of clock gates and leaf buffers"
 }
 
-set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-foreach clock {core_clk buf_clk} {
-    balance_clock_groups $clock SS_aged $balance_master
-}
-repair_clock_slew 2
-
 # Tap each SRAM onto an ungated clock net
 # The tap must be early enough for a chain of small buffers, grown in front
 # of the SRAM, to bring it to the mean register latency. Among such nets the
@@ -268,10 +274,6 @@ set tap_nets {}
 foreach net [ungated_nets [$block findNet core_clk]] {
     set driver [net_driver $net]
     if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
-        continue
-    }
-    # Leave the balancing chains alone, since a tap there delays the whole gate behind it
-    if {[string match clkbuf_balance_* [[$driver getInst] getName]]} {
         continue
     }
     set arrival [pin_clock_arrival [[$driver getInst] getName]/Y]
@@ -312,6 +314,21 @@ foreach {pin net_name} $sram_clock_pins {
     log_step [format "%s/clk tapped from %s at %.1f ps, %.1f um away" [[$pin getInst] getName] [$best getName] \
         $best_arrival $best_distance]
 }
+
+# Balance with the SRAM taps in place
+# The taps load the nets that they hang on: in run full-9 the four gates
+# behind delaynet_13_core_clk, tapped for u_lb1 and u_lb3 after the
+# balancing, came out 40 to 50 ps after the target on 4_cts.odb. The groups
+# are balanced once the tap buffers are connected, and the SRAM chains are
+# grown to the mean latency after that.
+estimate_parasitics -placement
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach clock {core_clk buf_clk} {
+    balance_clock_groups $clock SS_aged $balance_master
+}
+repair_clock_slew 2
+set target [mean_clock_arrival core_clk SS_aged]
+log_step [format "mean register latency of core_clk at SS_aged after balancing %.1f ps" $target]
 
 # Grow the chain in two steps
 # One buffer measures a stage's delay, and the rest are added at once, because
