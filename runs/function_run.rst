@@ -41,13 +41,46 @@ construction.
 One survivor remains, and it is a listed weakness of the bench:
 
 - ``rtl/scone_packet_decoder.sv:387``, the value to which a core reset sets a
-  table's recorded segment count (bit 0 inverted). The count matters only for
-  an update that is still pending when the core reset releases. In functional
-  mode an update can complete at the latest at the edge at which the retimed
-  core reset rises, and it is applied two cycles later while the reset still
-  holds, because the reset lasts until the stream side has answered. No test
-  was found that reaches it, and the proof that the mutant changes no output
-  did not finish. It was analysed by reasoning only.
+  table's recorded segment count (bit 0 inverted). It stays unreached in
+  functional mode, for the reasons below.
+
+The recorded count is read only by ``count_match``, and that matters only in
+a cycle with ``core_reset_q`` low, a table update pending and not fresh. The
+count is loaded by the same table finish that sets the update pending, so the
+reset value can only be read if an update is pending after a core reset with
+no table finish since. In functional mode that cannot happen:
+
+#. No table finishes during a core reset, because the input FIFO shows no
+   word while ``core_reset_q`` is high (``fifo_valid`` in
+   ``rtl/scone_ingest.sv``).
+#. A pending update is applied through the ``core_reset_q`` term of
+   ``apply`` by the second cycle of the reset. In the first cycle the fresh
+   flag can hold it back, and the flag then clears because no finish follows.
+#. ``core_reset_q`` follows ``core_hold_q``, which falls only after the
+   three-stage stop acknowledgement, so every functional core reset lasts at
+   least four ``core_clk`` cycles, for any pulse length and clock phase.
+
+A second attempt to reach the mutant was made in run ``function-2`` on a
+scratch copy of the testbench. A monitor bound into the decoder counted the
+cycles in which the reset value would be read. It counted none in the twelve
+bench runs and none in a new sweep of 90 core resets (pulses of 0.3 ns and
+10 ns, 45 offsets from 0.05 to 8.85 ns after the last word of region, prior
+and control updates, with the next segment in flight). Both the design and
+the mutant passed that sweep.
+
+The mutant is reached only in test mode, where ``core_rst_n`` drives the
+core reset directly and a pulse can cover a single ``core_clk`` edge. A
+scratch test that stopped both clocks, set ``test_mode`` with ``scan_en`` low,
+ran both clocks at 100 MHz and swept a 10.2 ns reset across the end of region
+and prior updates killed the mutant (the bench's watchdog fired on the
+mutant, and the design passed). The test was not added to the bench, because
+the specification defines test mode for scan only and gives no reset contract
+for traffic in it. The same scratch test also showed that, in test mode, a
+core reset 1 to 19 ns after an update's last word can raise ``err_packet`` for
+a dropped packet, since the FIFO flush takes the synchronized write pointer
+while the last words are still crossing. That lies outside the functional
+reset contract and is listed as a finding, not as a miss. The mutant stays
+listed, with this argument. No formal proof was completed.
 
 Run reset-fix
 -------------
