@@ -81,16 +81,14 @@ $(eval $(call pnr_stamp,cts,$(PNR_SDC) $(LATE_SCRIPTS) $(PNR_SCRIPTS)/scan.tcl $
 $(eval $(call pnr_stamp,grt,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,route,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,eco,$(PNR_SDC) $(LATE_SCRIPTS),))
-$(eval $(call pnr_stamp,trunk_repair,$(PNR_SCRIPTS)/trunks.tcl,))
 $(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS) scripts/stream_gds.py,))
 
-.PHONY: cts grt route eco trunk_repair final check-clock-layers
+.PHONY: cts grt route eco final check-clock-layers
 
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_grt.odb
 route: $(PNR_DIR)/6_route.odb
 eco: $(PNR_DIR)/6_eco.odb
-trunk_repair: $(PNR_DIR)/6_trunk.odb
 final: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/.cts.sha256 $(PNR_DIR)/3_repair.odb
@@ -108,10 +106,7 @@ $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/.eco.sha256 $(PNR_DIR)/6_route.odb
 	$(call pnr_run,eco,2)
 	$(call pnr_run,eco,3)
 
-$(PNR_DIR)/6_trunk.odb: $(PNR_DIR)/.trunk_repair.sha256 $(PNR_DIR)/6_eco.odb
-	$(call pnr_run,trunk_repair)
-
-$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_trunk.odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
 	$(call pnr_run,fill)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py

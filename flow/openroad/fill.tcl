@@ -1,7 +1,7 @@
 # Filler cells and final database
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 6_trunk.odb 0
+load_stage 6_eco.odb 0
 
 # Remove the routing blockages of the pin-edge halos, which only steered the routers
 set block [ord::get_db_block]
