@@ -252,7 +252,17 @@ proc eco_round {round} {
     # leaf nets left 58 clock pins up to 50.0 ps that sizing alone could not
     # bring down. A split moves the latency of the leaf's registers by a
     # buffer, so setup and hold are repaired after it.
-    repair_clock_slew 2 "" 1 $clock_slew_repair_margin
+    # After the first round, drivers are still sized to the margin, but a
+    # net is split only where a pin is over the limit itself. In trial e1
+    # the third round split three leaf nets for pins of 43 to 45 ps; the
+    # new nets were timed without wire (EST-0027), and two scan inputs
+    # behind them read 3.7 ps short of hold at FF at sign-off.
+    if {$round == 1} {
+        repair_clock_slew 2 "" 1 $clock_slew_repair_margin
+    } else {
+        repair_clock_slew 2 "" 0 $clock_slew_repair_margin
+        repair_clock_slew 2 "" 1 0
+    }
     # Repair setup to a margin
     # The ECO's own route moves wires after the repair: in run full-9-eco
     # the second round repaired to +1.7 ps and the routed result read -1.6.
