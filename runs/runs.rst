@@ -234,3 +234,43 @@ named in the last column.
      - 68,795
      - 226.53 x 151.74, 51.8%
      - ``closing_run.rst``
+   * - c1 to c6 (clock tree trials on full-9's placement)
+     - global route (c3, c6); after the tree (c1, c4, c5)
+     - -2.0 (c3, global route)
+     - not recorded
+     - hold buffers 1,728 and 94 (c3)
+     - 0
+     - not run
+     - not counted
+     - 226.53 x 151.74
+     - ``closure_trials.rst``
+   * - e1 (ECO of ``d945c82`` on full-9's route, then fill, views and sign-off)
+     - sign-off verdict: SIGNOFF FAIL, 26 checks passed
+     - +24.1 (sign-off)
+     - 0
+     - -3.7 at FF (sign-off, 2 endpoints)
+     - 0
+     - 0 router markers, DRC deck pass, LVS pass
+     - 68,667 placed cells
+     - 226.53 x 151.74
+     - ``closure_trials.rst``
+   * - t1 (clock trunk repair of ``4a51024`` on full-9-eco's ECO, then fill, views and sign-off)
+     - sign-off verdict: SIGNOFF FAIL
+     - -2.6 (sign-off)
+     - not recorded
+     - not recorded
+     - 0
+     - 28 router markers, DRC 8, LVS 2 shorts
+     - as full-9-eco
+     - 226.53 x 151.74
+     - ``closure_trials.rst``
+   * - full-10 (``make signoff`` from a clean checkout of ``d1d94d7``)
+     - stopped by hand in the first ECO round, after t1
+     - -2.0 (global route, as c3)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not counted
+     - 226.53 x 151.74
+     - ``closure_trials.rst``
