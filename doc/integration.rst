@@ -17,17 +17,15 @@ folder (the run record Closure trials, section Run base-9), and the view
 checks, the clock tree report and the port checks below were made on its
 layout.
 
-The block is not signed off yet. Run full-9 was the last whole run from a
-clean checkout, and run full-9-eco ran a later ECO stage on its routed
-database, followed by the views and the sign-off. Both ended in
-``SIGNOFF FAIL`` with 24 checks passed. In full-9-eco one setup path is
-1.6 ps short at SS_aged, 2 data pins exceed the 70 ps slew limit at SS_aged
-(worst 74.6 ps) and 1 at SS, the clock trunk wires leave M6 and M7 in places
-(876.9 um below M6), and the ``core_clk`` skew is 86.1 ps against the plan's
-aim of 80 ps. Hold (+2.0 ps), clock slew, port skew, LVS, DRC and IR drop
-pass. The figures below come from full-9-eco unless a row names another
-run. You can use its views to floorplan the channel top and to time it, and
-you should replace them with those of a signed-off run when one is made.
+Run rel-1 is one uninterrupted ``make signoff THREADS=12`` from a clean
+checkout of commit ``f785303`` with an empty build folder and home. The
+sign-off command gave ``SIGNOFF PASS`` for it: setup +21.5 ps at SS_aged,
+hold +4.4 ps at FF, no data pin over the 70 ps slew limit, clock slew, port
+skew, routing, DRC, LVS and IR drop pass. Two of the project's own checks
+miss: the clock trunk wires leave M6 and M7 in places (854.3 um below M6
+outside pin access), and the ``core_clk`` skew is 80.1 ps at SS_aged
+against the plan's aim of 80 ps. The figures below come from rel-1 unless
+a row names another run. The views that you receive are those of rel-1.
 
 Hand-off views
 --------------
@@ -36,7 +34,7 @@ The views are built from the final layout database into ``build/views`` and
 then checked::
 
     make final THREADS=8
-    make views VIEWS_RUN=<run>
+    make views VIEWS_rel-1=<run>
     make check-views
 
 .. list-table::
@@ -88,7 +86,7 @@ then checked::
 The abstract, each model and each SDC are written in an OpenROAD session of
 their own, with a log in ``build/pnr/logs``. The manifest gives every view's
 file, view, corner, mode, run, commit, tree state and SHA-256. The run is the
-name passed in ``VIEWS_RUN`` (``unnamed`` without it). The tree state is
+name passed in ``VIEWS_rel-1`` (``unnamed`` without it). The tree state is
 ``clean`` when every tracked file matches the commit and ``modified``
 otherwise, so views marked ``modified`` cannot be rebuilt from their commit.
 
@@ -389,107 +387,85 @@ in ``CLOCK_REPORT_DB``::
 
     CLOCK_REPORT_DB=build/pnr/4_cts.odb openroad -no_init -exit scripts/clock_report.tcl
 
-The figures of base-9 below are from its final database with the extracted
-parasitics (the run record Own checks on bad inputs, section Clock tree
-report). Base-9 misses the aim at 101.5 ps.
+The figures below are from the final database of rel-1 with the extracted
+parasitics (``build/pnr/final_clock_report.csv``). rel-1 misses the aim at
+80.1 ps: its earliest register is ``u_lane1.s7_state_metric[66]`` (382.8 ps)
+and its latest ``u_decode.g_region_live[3].shadow_bits[254]`` (462.9 ps).
+Earlier runs had 101.5 ps (base-9, before the balanced tree) and 86.1 ps
+(full-9-eco).
 
-.. list-table:: Clock arrival at the block's clock pins, final layout
+.. list-table:: Clock arrival at the block's clock pins, final layout, run rel-1
    :header-rows: 1
-   :widths: 12 10 26 22 10 20
+   :widths: 12 10 30 26 12
 
    * - clock
      - corner
      - clock pins
      - min / mean / max (ps)
      - skew (ps)
-     - run
    * - ``core_clk``
      - SS_aged
      - 11,028 registers
-     - 292.2 / 338.5 / 393.7
-     - 101.5
-     - base-9
+     - 382.8 / 410.8 / 462.9
+     - 80.1
    * - ``core_clk``
      - SS_aged
      - 8 SRAM clock pins
-     - 324.1 / 340.4 / 351.8
-     - 27.7
-     - base-9
+     - 388.7 / 419.4 / 450.7
+     - 62.0
+   * - ``core_clk``
+     - SS_aged
+     - 11,036 registers and SRAM clock pins
+     - 382.8 / 410.8 / 462.9
+     - 80.1
    * - ``core_clk``
      - SS_aged
      - 105 clock gates
-     - 155.2 / 245.7 / 289.2
-     - 134.0
-     - base-9
+     - 232.4 / 310.5 / 343.9
+     - 111.5
+   * - ``core_clk``
+     - FF
+     - 11,028 registers
+     - 207.3 / 222.6 / 254.8
+     - 47.6
+   * - ``core_clk``
+     - FF
+     - 8 SRAM clock pins
+     - 199.0 / 228.2 / 249.6
+     - 50.6
    * - ``core_clk``
      - FF
      - 11,036 registers and SRAM clock pins
-     - 157.9 / 184.7 / 223.0
-     - 65.1
-     - base-9
-   * - ``core_clk``
-     - FF
-     - 8 SRAM clock pins
-     - 170.5 / 186.4 / 197.2
-     - 26.7
-     - base-9
+     - 199.0 / 222.6 / 254.8
+     - 55.9
    * - ``core_clk``
      - FF
      - 105 clock gates
-     - 86.5 / 136.6 / 162.1
-     - 75.5
-     - base-9
+     - 128.1 / 170.8 / 189.4
+     - 61.4
    * - ``buf_clk``
      - SS_aged
      - 1,071 registers
-     - 206.5 / 211.3 / 219.6
-     - 13.1
-     - base-9
+     - 204.1 / 209.0 / 217.4
+     - 13.3
    * - ``buf_clk``
      - SS_aged
      - 16 clock gates
-     - 111.3 / 112.0 / 112.8
-     - 1.5
-     - base-9
+     - 109.5 / 109.9 / 110.2
+     - 0.7
    * - ``buf_clk``
      - FF
      - 1,071 registers
-     - 108.0 / 111.1 / 118.0
-     - 10.0
-     - base-9
+     - 107.1 / 109.8 / 116.2
+     - 9.1
    * - ``buf_clk``
      - FF
      - 16 clock gates
-     - 60.1 / 60.2 / 60.4
-     - 0.3
-     - base-9
-   * - ``core_clk``
-     - SS_aged
-     - registers, SRAM clock pins and clock gates
-     - registers 375.8 / 410.7 / 461.9 (skew 86.1), SRAM clock pins 388.8 / 408.3 / 423.8, clock gates 232.1 / 310.1 / 343.5
-     - 86.1
-     - full-9-eco
-   * - ``core_clk``
-     - FF
-     - registers, SRAM clock pins and clock gates
-     - registers 205.9 / 222.4 / 252.7 (skew 46.8), SRAM clock pins 199.0 / 222.4 / 235.5, clock gates 127.7 / 170.4 / 189.5
-     - 53.7
-     - full-9-eco
-   * - ``buf_clk``
-     - SS_aged
-     - registers and clock gates
-     - registers 204.3 / 209.3 / 217.7, clock gates 109.7 / 110.1 / 110.5
-     - 13.4
-     - full-9-eco
-   * - ``buf_clk``
-     - FF
-     - registers and clock gates
-     - registers 107.0 / 109.9 / 115.9, clock gates 59.1 / 59.2 / 59.2
-     - 8.9
-     - full-9-eco
+     - 59.1 / 59.1 / 59.2
+     - 0.1
 
 The sign-off also compares the port registers of each clock with their mean.
-It was open until run full-9-eco, where it passes.
+It was open until run full-9-eco, and passes since.
 
 .. list-table:: Latest port register against the port registers' mean, final layout
    :header-rows: 1
@@ -507,6 +483,9 @@ It was open until run full-9-eco, where it passes.
    * - full-9-eco
      - passes (no port register more than 50 ps from the mean)
      - passes
+   * - rel-1
+     - passes: the farthest of the 62 port registers lies 6.3 ps from the mean
+     - passes: 5.8 ps
 
 The timing models count the block's clock tree into their arcs, so a top
 timed with them sees the insertion delay of the layout that they were written
@@ -587,10 +566,11 @@ an output to hold beyond it.
 
 The scan ports are gated off in the functional mode, so their budgets there
 only keep them constrained. ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis. On the final netlist of base-9 none of the 18 scan and test
-ports had a timed path in the functional mode at any of the four corners
-(the run record Own checks on bad inputs, section Scan and test ports in
-functional mode). The reset pins carry no budget against a clock. The block
+case analysis. On the final netlists of base-9 and of rel-1 none of the 18
+scan and test ports had a timed path in the functional mode at any of the
+four corners (rel-1: the ``port_timing_func_*`` steps of ``make signoff``;
+base-9: the run record Own checks on bad inputs, section Scan and test
+ports in functional mode). The reset pins carry no budget against a clock. The block
 bounds the path from each reset pin to its synchronizers to 1,000 ps, without
 clock latency, and has no hold check on it.
 
@@ -754,6 +734,14 @@ left free, OpenSTA passes the clock through every gate.
      - +839.2
      - +8.1
      - base-9
+   * - SS_aged
+     - +684.3
+     - +17.4
+     - rel-1
+   * - FF
+     - +846.3
+     - +4.4
+     - rel-1
 
 The shift figures recorded for run full-8 (setup +794.7 ps and hold +38.1 ps
 at SS_aged, +909.0 ps and +11.0 ps at FF) cover only the flip-flops outside
@@ -803,24 +791,27 @@ join them too.
      - value
      - run
    * - power at the workload (``+test=workload`` on the final netlist with
-       its parasitics)
-     - 84.4 mW, about 121 mA at 0.7 V
-     - full-8
+       its parasitics, TT)
+     - 84.26 mW, about 120 mA at 0.7 V; of it 54.9 mW in the SRAMs (the
+       kit's estimate) and 8.7 mW in the clock network
+     - rel-1
    * - static drop budget per rail
      - 2% of the supply (14 mV at 0.7 V)
      -
-   * - block's static drop at the workload
-     - within 2% on both rails
-     - full-8
-   * - block's static drop in mV, and so its share of the budget
-     - **not yet measured**
-     -
+   * - block's static drop at the workload, fed at its M9 straps
+     - ``VDD`` 9.25 mV (1.32%) at ``u_lb2.u_mem``, ``VSS`` 7.51 mV (1.07%)
+       at ``u_lb0.u_mem``
+     - rel-1
+   * - left for the top's grid, from its supply to the block's M9 straps
+     - ``VDD`` 4.75 mV, ``VSS`` 6.49 mV
+     - rel-1
 
 The block's check fed each net at its M9 straps, so the drop that it measured
 runs from the straps to the cells. The drop of the top's grid, from its own
-supply to those straps, adds to it, and the sum must stay within 2% per rail.
-Run full-8 recorded only that the block passes, not the size of its drop.
-Until that figure is recorded, count the whole 2% as taken by the block.
+supply to those straps, adds to it, and the sum must stay within 2% per rail:
+plan the top's grid for at most 4.75 mV on ``VDD`` and 6.49 mV on ``VSS`` at
+each instance's straps. The SRAMs' power, and so most of the drop near them,
+rests on the kit's estimate for its fake SRAMs.
 
 Placement at the top
 --------------------

@@ -439,10 +439,31 @@ SRAMs, and its overflow removal then moved 48 trunk nets down to M4 and M5.
 With signals on M2 to M5 the first pass has no overflow.
 
 The ECO after detailed routing repairs slew, capacitance, setup and hold on
-the extracted wires, and routes the changed nets again. Slew is repaired to
-20% under the limit, because the router moves wires that the repair did not
-see: in run base-9 a repair to 10% under it left 21 data pins over 70 ps at
-sign-off. A second round, timed on a new extraction, repairs what the first
-left, and a round that finds nothing to repair ends the stage. Each round
-takes about half an hour at 8 threads, most of it in the router's first
-pass.
+the extracted wires, and routes the changed nets again, in up to three
+rounds. Each round is a session of its own, timed on the wires extracted
+after the round before it, and a round that finds nothing to repair ends the
+stage. Its margins are set by how far the ECO's own route moves the figures
+that the repair saw:
+
+- Data slew: a round first sizes up the drivers of pins over 56 ps on the
+  extracted wires, one drive strength within the cell's family (registers
+  keep their size), and only then buffers. The first round buffers to 20%
+  under the limit, because in run base-9 a repair to 10% under it left 21
+  data pins over 70 ps at sign-off; later rounds buffer only what is over the
+  limit itself, because in run full-9-eco a second round at 20% buffered 71
+  nets timed without wire and cost the one setup path that then failed.
+- Setup is repaired to a margin of 10 ps: in run full-9-eco the second round
+  repaired to +1.7 ps and the routed result read -1.6 ps.
+- Hold is repaired to a margin of 6 ps in the ECO, against 3 ps before it: in
+  trial e1 each round repaired hold at FF to +3 ps and read -2.5 to -3.8 ps
+  after its route.
+- Clock slew: drivers are sized to 2 ps under the 45 ps limit. The first
+  round may also split a leaf net whose driver is at the largest size; later
+  rounds split only where a pin is over 45 ps itself, because in trial e1 a
+  third round split three leaf nets for pins of 43 to 45 ps and left two
+  scan inputs behind them 3.7 ps short of hold at FF.
+
+In run full-11 the three rounds took 18, 17 and 16 minutes at 12 threads,
+most of it in the router's first pass, and ended at +21.4 ps of setup at
+SS_aged and +4.8 ps of hold at FF in the flow's own timing (+5.2 ps at
+sign-off).

@@ -1,6 +1,195 @@
 Closing runs
 ============
 
+Run full-11 is one uninterrupted ``make signoff THREADS=12`` from a fresh
+clone of commit ``59b541c`` with an empty build folder and home
+(``SIGNOFF_ARGS=--record``). It carries the changes of the second pass
+(``closure_trials.rst``): the clock tree balanced with the SRAM taps
+connected and dummy loads no longer keeping a leaf out of the balancing
+(trial c3), and the ECO in three rounds that sizes drivers on the extracted
+wires before it buffers, repairs setup to a 10 ps margin and hold to 6 ps,
+and after its first round splits a clock net only where a pin is over the
+limit itself.
+
+Run rel-1 is the release run: one uninterrupted ``make signoff THREADS=12``
+from a fresh clone of commit ``f785303`` with an empty build folder and
+home, followed by ``signoff run signoff/scone_sdm.toml --release`` on its
+results. ``f785303`` differs from ``59b541c`` only in records, in
+``runs/signoff.csv`` (full-11's figures) and in ``signoff/pending`` (the
+rows of full-11). The detailed router does not repeat exactly at 12 threads: the two runs
+are equal up to global routing (the same logs), and their routed databases
+differ slightly (setup +20.2 against +21.1 ps after the route), so rel-1's
+figures are its own and differ a little from full-11's. Its ECO took the
+same three rounds; after them the flow's own timing read +21.5 ps of setup
+at SS_aged and +5.0 ps of hold at FF.
+
+Stages of full-11
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (12 threads, alone on the machine but for a CI trial run on 3 cores)
+     - full-11
+   * - placement
+     - 12:24 to 12:32 from the start of the technology set-up
+   * - clock tree
+     - ``core_clk``: 134 groups, 11,028 registers, target 415.6 ps at
+       SS_aged, 388 balancing buffers, mean register latency 417.5 ps after
+       balancing; 11,253 scan inputs moved and 3,046 unloaded buffers
+       removed by the leaf-ordered scan chains; 2,202 hold endpoints, 1,728
+       hold buffers; after the repairs setup +12.4 ps at SS_aged, hold
+       -1.1 ps at FF
+   * - global route
+     - 0 overflow; 94 hold buffers; setup -2.0 ps at SS_aged, hold -2.6 ps
+       at FF (the same as trial c3)
+   * - detailed route
+     - 0 router violations, 11 min 15 s; setup +21.1 ps at SS_aged, hold
+       -6.5 ps at FF (TNS -124.2 ps)
+   * - ECO round 1
+     - 571 data pins over 56 ps, 83 drivers sized; 159 buffers on 100 nets
+       (20% slew margin); 112 clock pins over 43 ps, 2 clock drivers sized
+       and 19 leaf nets split; 513 hold endpoints, 471 hold buffers; 3,325
+       nets touched; after it setup +22.2 ps at SS_aged, hold -12.8 ps at FF
+   * - ECO round 2
+     - 26 drivers sized; clock drivers sized to 43 ps, 1 leaf net split for
+       a pin over 45 ps; 73 hold endpoints, 68 hold buffers; 443 nets
+       touched; after it setup +20.6 ps at SS_aged, hold -2.0 ps at FF
+   * - ECO round 3
+     - 19 drivers sized; no clock net split; 21 hold endpoints, mended by
+       2 resized cells and no buffer to +5.7 ps (RSZ-0064: not all within
+       the 6 ps margin); 194 nets touched; after it setup
+       +21.4 ps at SS_aged, hold +4.8 ps at FF, 0 router violations
+   * - fill, GDS, views, own checks, sign-off
+     - ended 14:22, 1 h 58 min after the start
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - full-9-eco
+     - full-11
+     - rel-1
+   * - verdict
+     - ``SIGNOFF FAIL``, 24 passed
+     - ``SIGNOFF FAIL``, 25 passed; failed slack and electrical only
+       because their pending rows of full-9-eco had nothing under them
+     - ``SIGNOFF PASS``, 28 passed, 6 not applicable; the record check
+       passes against full-11's figures
+   * - setup, func SS_aged
+     - -1.6 ps
+     - +21.4 ps
+     - +21.5 ps
+   * - hold, worst corner
+     - +2.0 ps
+     - +5.2 ps at FF
+     - +4.4 ps at FF
+   * - data slew
+     - 2 pins over 70 ps at SS_aged, 1 at SS
+     - 0 pins over; worst 61.5 ps at SS_aged
+     - 0 pins over; worst 62.4 ps at SS_aged
+   * - clock slew, port skew
+     - pass
+     - pass (40.6 ps; 6.3 ps)
+     - pass (39.8 ps; 6.3 ps)
+   * - routing, DRC, LVS
+     - 1 router marker in the flow; pass
+     - 0 router violations; pass
+     - 0 router violations; pass
+   * - power, IR drop
+     - 84.2 mW; 9.25 mV and 7.51 mV
+     - 84.27 mW; ``VDD`` 9.25 mV (1.32%), ``VSS`` 7.51 mV (1.07%)
+     - 84.26 mW; ``VDD`` 9.25 mV (1.32%), ``VSS`` 7.51 mV (1.07%)
+
+The sign-off's own lines for full-11::
+
+    FAIL  electrical   17 of 18 items passed, 246 s
+            fail pending/slew/*: nothing fails under the pending row scone_sdm:electrical:slew/*: remove the row
+    FAIL  slack        64 of 65 items passed, 249 s
+            fail pending/setup/func/SS_aged: nothing fails under the pending row scone_sdm:slack:setup/func/SS_aged: remove the row
+    SIGNOFF FAIL scone_sdm (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The sign-off's last lines for rel-1, from ``make signoff`` and then from
+``signoff run signoff/scone_sdm.toml --release --out build/signoff/release
+-j 12`` on its results::
+
+    SIGNOFF PASS scone_sdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    Missed: clock_layers clock_report
+    13 passed, 2 failed
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scone_sdm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The second and third lines are the project's own checks in ``make
+signoff``, which exits with an error because of them. The lock check is not
+applicable in a clean clone, where the locked limits are not beside the
+checkout; ``make test`` runs it where they are.
+
+Own checks of full-11: floorplan targets, SLVT (0.83% of 69,048), scan
+shift through all eight chains of the final netlist, flat timing func SS_aged
+(+21.4 / +15.5 ps), func FF (+349.5 / +5.2 ps), shift SS_aged (+683.8 /
++15.5 ps) and shift FF (+846.2 / +5.2 ps), the 18 scan and test ports in
+func mode at four corners, and the hand-off views checks pass. The clock
+trunk layer check fails (501 shapes, 858.3 um below M6 outside pin access,
+for example ``clknet_leaf_23_core_clk`` with 5.66 um on M4 at
+(100.92, 55.55) um), and the clock report misses its aim (``core_clk`` skew
+81.2 ps at SS_aged over 11,036 register and SRAM clock pins; earliest
+``u_lane1.s7_state_metric[66]`` at 383.6 ps, latest
+``u_decode.g_region_live[3].shadow_bits[254]`` at 464.8 ps).
+
+Own checks of rel-1: the same pass, with flat timing func SS_aged
+(+21.5 / +17.4 ps), func FF (+348.6 / +4.4 ps), shift SS_aged (+684.3 /
++17.4 ps), shift FF (+846.3 / +4.4 ps) and SLVT 0.83% of 69,045. The clock
+trunk layer check fails (514 shapes, 854.3 um below M6 outside pin access),
+and the clock report misses its aim by 0.1 ps (``core_clk`` skew 80.1 ps at
+SS_aged; earliest ``u_lane1.s7_state_metric[66]`` at 382.8 ps, latest
+``u_decode.g_region_live[3].shadow_bits[254]`` at 462.9 ps; 2,377 hold
+buffers and 2,241 clock buffers). Short excerpts of rel-1's reports are in
+``release_excerpts.txt``.
+
+Attempts on the two own misses
+------------------------------
+
+Clock trunk layers, three attempts: the M6 and M7 guides of the global
+route with signals kept on M2 to M5 (runs full-1 to full-9: the guides pass,
+the detailed router leaves them); the trunk-first route of
+``trunk_trial.rst`` (trials trunk-1 to trunk-11 on base-9's global route:
+the trunks stayed on M6 and M7, but 63 ``check_drc`` markers touched a trunk
+net, the ECO's route after it stopped with ``DRT-1231``, and it was not
+taken into the flow); and the trunk repair
+after the ECO of ``closure_trials.rst`` (trial t1: the check passed, and
+the sign-off failed routing, DRC and LVS, so it was reverted).
+
+``core_clk`` skew aim, three attempts: the balanced tree of the closure
+trials (one group for each clock gate and ungated leaf, chains of BUFx2 to a
+common target; base-9 101.5 ps, full-9-eco 86.1 ps on the final layout); the
+clock tree trials c1 to c6 of ``closure_trials.rst`` (balancing with the
+SRAM taps connected and dummy loads no longer keeping a leaf out, kept as
+c3); and the ECO that splits a leaf net after its first round only where a
+pin is over the limit itself (commit ``59b541c``). full-11 reached 81.2 ps
+and rel-1 80.1 ps.
+
+Against full-9-eco, setup went from -1.6 to +21.4 ps, hold from +2.0 to
++5.2 ps, the data pins over 70 ps from 3 to none, and the ``core_clk`` skew
+from 86.1 to 81.2 ps, for 2,381 hold buffers against 1,928 and 69,048
+instances against 68,795. The setup gain comes from the ECO: its sizing
+on the extracted wires replaced most of the buffering that cost full-9-eco
+its setup path, and the 10 ps margin left room for the route after it. The
+hold buffers rose with the 6 ps hold margin and the tree of trial c3
+(1,728 after the tree, against 1,548 in full-9).
+
+What remains of the skew: the latest registers are those of the region
+shadow gates in the decoder, whose leaf nets run far once routed, and the
+latest group of trial c3 at global route (``u_decode.u_gate_prior_live``)
+moved 34 ps later in the repairs after the tree. Not tried: balancing the
+groups again on the routed wires.
+
+Earlier closing runs: full-9 and full-9-eco
+-------------------------------------------
+
 Run full-9 is one uninterrupted ``make signoff THREADS=8`` from a fresh
 clone of commit ``5ea07d8`` with an empty build folder and home
 (``SIGNOFF_ARGS=--record``). It carries every change of the closure trials
@@ -17,8 +206,8 @@ hashes of every earlier stage matched, so only the ECO and what follows were
 run). Its ECO also sizes up the drivers of data pins over the slew limit and
 splits leaf clock nets whose driver is already at the largest size.
 
-Stages
-------
+Stages of full-9 and full-9-eco
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +252,8 @@ repairs cost setup: the worst path of full-9-eco runs from
 buffers to ``u_lane0.u_state.leaf_metric[39]`` (clock at 368.4 ps), so it
 loses 102 ps to skew between two groups whose subtrees spread once routed.
 
-Sign-off
---------
+Sign-off of full-9 and full-9-eco
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -274,3 +274,23 @@ named in the last column.
      - not counted
      - 226.53 x 151.74
      - ``closure_trials.rst``
+   * - full-11 (``make signoff`` from a clean checkout of ``59b541c``, uninterrupted, 12 threads)
+     - sign-off verdict: SIGNOFF FAIL, 25 passed; failed slack and electrical only on pending rows with nothing under them
+     - +21.4 (sign-off)
+     - 0
+     - +5.2 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 69,048
+     - 226.53 x 151.74, 51.8%
+     - ``closing_run.rst``
+   * - rel-1 (release run: ``make signoff`` from a clean checkout of ``f785303``, uninterrupted, 12 threads, then ``--release``)
+     - sign-off verdict: SIGNOFF PASS, 28 passed; release: SIGNOFF PASS, 28 passed
+     - +21.5 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 69,045
+     - 226.53 x 151.74, 51.8%
+     - ``closing_run.rst``
