@@ -34,7 +34,7 @@ The views are built from the final layout database into ``build/views`` and
 then checked::
 
     make final THREADS=8
-    make views VIEWS_rel-1=<run>
+    make views RUN=<run>
     make check-views
 
 .. list-table::
@@ -86,7 +86,8 @@ then checked::
 The abstract, each model and each SDC are written in an OpenROAD session of
 their own, with a log in ``build/pnr/logs``. The manifest gives every view's
 file, view, corner, mode, run, commit, tree state and SHA-256. The run is the
-name passed in ``VIEWS_rel-1`` (``unnamed`` without it). The tree state is
+name passed in ``RUN``, which ``make signoff`` passes too, and
+``commit-`` with the short commit hash without it. The tree state is
 ``clean`` when every tracked file matches the commit and ``modified``
 otherwise, so views marked ``modified`` cannot be rebuilt from their commit.
 

@@ -81,14 +81,16 @@ $(eval $(call pnr_stamp,cts,$(PNR_SDC) $(LATE_SCRIPTS) $(PNR_SCRIPTS)/scan.tcl $
 $(eval $(call pnr_stamp,grt,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,route,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,eco,$(PNR_SDC) $(LATE_SCRIPTS),))
-$(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS) scripts/stream_gds.py,))
+$(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS),))
+$(eval $(call pnr_stamp,trunk_eco,$(PNR_SDC) $(LATE_SCRIPTS) $(PNR_SCRIPTS)/trunks.tcl,))
 
-.PHONY: cts grt route eco final check-clock-layers
+.PHONY: cts grt route eco fill final check-clock-layers
 
 cts: $(PNR_DIR)/4_cts.odb
 grt: $(PNR_DIR)/5_grt.odb
 route: $(PNR_DIR)/6_route.odb
 eco: $(PNR_DIR)/6_eco.odb
+fill: $(PNR_DIR)/6_fill.odb
 final: $(PNR_DIR)/final.gds
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/.cts.sha256 $(PNR_DIR)/3_repair.odb
@@ -106,8 +108,12 @@ $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/.eco.sha256 $(PNR_DIR)/6_route.odb
 	$(call pnr_run,eco,2)
 	$(call pnr_run,eco,3)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
+$(PNR_DIR)/6_fill.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
 	$(call pnr_run,fill)
+
+# Metal-only ECO of the clock trunks on the filled layout
+$(PNR_DIR)/final.odb: $(PNR_DIR)/.trunk_eco.sha256 $(PNR_DIR)/6_fill.odb
+	$(call pnr_run,trunk_eco)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py
 	@echo "== gds: scripts/stream_gds.py"

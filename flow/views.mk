@@ -4,7 +4,12 @@ VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS_aged SS TT FF
 VIEW_MODES := func shift
 # Run name written into the manifest
-VIEWS_RUN ?=
+# RUN names a whole make signoff run. Without it the run is named after the
+# commit, so that a manifest never goes without a name.
+RUN ?= commit-$(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
+VIEWS_RUN ?= $(RUN)
+VIEWS_RUN_STAMP := $(VIEWS_DIR)/.run
+$(shell mkdir -p $(VIEWS_DIR) && { [ "$$(cat $(VIEWS_RUN_STAMP) 2>/dev/null)" = "$(VIEWS_RUN)" ] || echo "$(VIEWS_RUN)" > $(VIEWS_RUN_STAMP); })
 VIEWS_JOBS ?= 4
 VIEW_FILES := $(VIEWS_DIR)/scone_sdm.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scone_sdm_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/scone_sdm_$(mode).sdc) \
@@ -48,7 +53,7 @@ $(VIEWS_DIR)/setup_tech.py: scripts/setup_tech.py
 	cp $< $@
 
 # Write the manifest last, once every view is in place
-$(VIEWS_DIR)/manifest.csv: $(VIEW_FILES) scripts/views_manifest.py
+$(VIEWS_DIR)/manifest.csv: $(VIEW_FILES) $(VIEWS_RUN_STAMP) scripts/views_manifest.py
 	python3 scripts/views_manifest.py --views $(VIEWS_DIR) --run "$(VIEWS_RUN)" $(VIEW_FILES)
 
 # Own checks of the views: abstract, constraints and timing models
@@ -60,4 +65,4 @@ check-views: views
 
 # Whole sign-off: the final layout, the views, the own checks and the command
 signoff: $(PNR_DIR)/final.gds views
-	THREADS=$(THREADS) bash scripts/run_signoff.sh
+	THREADS=$(THREADS) RUN="$(VIEWS_RUN)" bash scripts/run_signoff.sh

@@ -16,10 +16,22 @@ from a fresh clone of commit ``f785303`` with an empty build folder and
 home, followed by ``signoff run signoff/scone_sdm.toml --release`` on its
 results. ``f785303`` differs from ``59b541c`` only in records, in
 ``runs/signoff.csv`` (full-11's figures) and in ``signoff/pending`` (the
-rows of full-11). The detailed router does not repeat exactly at 12 threads: the two runs
-are equal up to global routing (the same logs), and their routed databases
-differ slightly (setup +20.2 against +21.1 ps after the route), so rel-1's
-figures are its own and differ a little from full-11's. Its ECO took the
+rows of full-11). The two runs had the same inputs and still differ slightly
+(setup +20.2 against +21.1 ps after the route). The first stage whose output
+differs is the repair stage, which read the same ``3_place.odb`` in both
+runs (equal SHA-256): its mirroring step reported
+``[INFO DPL-0020] Mirrored 19791 instances`` in full-11 and ``19790`` in
+rel-1, one buffer (``wire35833``, FN against N in ``3_repair.def``) apart.
+The clock tree stage removed that buffer and wrote the same
+``4_cts_built.odb`` in both runs, and the repairs after the tree again
+differed by one mirrored buffer (``wire39337``), which then reached the
+detailed router (``DRT-0186``: 32,154 against 32,155 vertical wires in
+track assignment). Two further runs of the repair stage on rel-1's
+``3_place.odb`` (2 threads each, side by side, on this machine) both gave
+rel-1's ``3_repair.odb`` byte for byte, so the step did not vary between
+runs here, and why full-11's mirroring differed was not found. The stamps of
+the stages from the clock tree on differ between the two clones only
+because ``build/tech/libs.tcl`` holds the absolute build path. Its ECO took the
 same three rounds; after them the flow's own timing read +21.5 ps of setup
 at SS_aged and +5.0 ps of hold at FF.
 

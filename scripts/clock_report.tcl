@@ -372,6 +372,10 @@ if {$core_skew eq "" || ![string is double -strict $core_skew]} {
 puts [format "core_clk at SS_aged: earliest %s at %.1f ps, latest %s at %.1f ps" \
     [lindex $core_earliest 1] [lindex $core_earliest 0] [lindex $core_latest 1] [lindex $core_latest 0]]
 set verdict [expr {$core_skew <= $skew_aim ? "PASS" : "FAIL"}]
+# Report a start database without judging it
+if {[env_or CLOCK_REPORT_ONLY 0]} {
+    set verdict INFO
+}
 puts [format "%s  core_clk skew at SS_aged %.1f ps over %d register and SRAM clock pins, aim %.0f ps" \
     $verdict $core_skew $core_pins $skew_aim]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$verdict in {PASS INFO} ? 0 : 1}]

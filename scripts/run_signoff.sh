@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+echo "run ${RUN:-unnamed}, $threads threads"
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
@@ -46,6 +47,9 @@ step floorplan_targets make check
 step clock_layers make check-clock-layers CLOCK_LAYER_DB=build/pnr/final.odb
 step slvt_share openroad -no_init -exit scripts/check_slvt.tcl
 step clock_report openroad -no_init -exit scripts/clock_report.tcl
+# Report the clock tree of the trunk ECO's start layout beside it, unjudged
+step clock_report_start env CLOCK_REPORT_DB=build/pnr/6_fill.odb CLOCK_REPORT_ONLY=1 \
+    openroad -no_init -exit scripts/clock_report.tcl
 step scan_shift_final bash tests/scan/run.sh build/pnr/final.odb build/pnr/scan_chains.txt
 for mode in func shift; do
     for corner in SS_aged FF; do

@@ -9,6 +9,12 @@ synth = "build/synth/scone_sdm.v"
 odb = "build/pnr/final.odb"
 gds = "build/pnr/final.gds"
 
+# Metal-only ECO of the clock trunks on the filled layout of release 1.0
+[frozen]
+start = "build/pnr/6_fill.odb"
+keep = ["netlist", "base_layers", "pins", "outline"]
+reason = "the clock trunk nets that the detailed router left below M6 are routed again on M6 and M7; cells, places, fill, pins and outline stay as built"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]

@@ -1,4 +1,4 @@
-# Filler cells and final database
+# Filler cells
 
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_eco.odb 0
@@ -28,24 +28,9 @@ filler_placement $fillers
 check_placement -verbose
 connect_supplies
 
-write_db $pnr_dir/final.odb
-write_def $pnr_dir/final.def
-log_step "wrote $pnr_dir/final.odb and final.def"
-
-# Write the final netlist
-# Taps and fillers have no timing view, so they stay out of the netlist.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $pnr_dir/final.v
-log_step "wrote $pnr_dir/final.v"
+save_stage 6_fill
 
 # Extract after the database is written, because extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/final.spef
-log_step "wrote $pnr_dir/final.spef"
+write_spef $pnr_dir/6_fill.spef
+log_step "wrote $pnr_dir/6_fill.spef"

@@ -640,3 +640,105 @@ proc release_clock_trunks {trunks} {
     }
     log_step "released [llength $trunks] trunk nets, every wire as routed"
 }
+
+# Read a wire into a list of its opcodes with their operands
+# Each entry keeps the wire index of its shape, so that junctions can be
+# mapped when the wire is encoded again. A patch is read from the raw
+# operands, since the decoder's getRect takes output arguments.
+proc trunk_wire_ops {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        set id [$decoder getJunctionId]
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH {
+                lappend ops [list PATH $id [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                lappend ops [list JUNCTION $id [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $odb::dbWireDecoder_SHORT {
+                lappend ops [list SHORT $id [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $odb::dbWireDecoder_VWIRE {
+                lappend ops [list VWIRE $id [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]]
+            } \
+            $odb::dbWireDecoder_POINT {
+                lappend ops [list POINT $id {*}[lrange [$decoder getPoint] 0 1]]
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                lappend ops [list POINT_EXT $id {*}[lrange [$decoder getPoint_ext] 0 2]]
+            } \
+            $odb::dbWireDecoder_VIA {
+                lappend ops [list VIA $id [$decoder getVia]]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                lappend ops [list TECH_VIA $id [$decoder getTechVia]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                lappend ops [list RECT $id [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                    [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+            } \
+            $odb::dbWireDecoder_ITERM {
+                lappend ops [list ITERM $id [$decoder getITerm]]
+            } \
+            $odb::dbWireDecoder_BTERM {
+                lappend ops [list BTERM $id [$decoder getBTerm]]
+            } \
+            default {
+                # The decoder crashes on getRule, and no net of the block has a non-default rule
+                error "wire opcode $opcode of [[$wire getNet] getName] is not handled"
+            }
+    }
+    return $ops
+}
+
+# Geometry of a wire without its wire types
+proc trunk_wire_geometry {wire} {
+    set geometry {}
+    foreach op [trunk_wire_ops $wire] {
+        switch -- [lindex $op 0] {
+            PATH { lappend geometry [lrange $op 0 2] }
+            JUNCTION - SHORT - VWIRE { lappend geometry [lrange $op 0 3] }
+            default { lappend geometry $op }
+        }
+    }
+    return $geometry
+}
+
+# Encode a net's wire again with another wire type and the same shapes
+# The detailed router never rips up a net whose wire is FIXED, and runs every
+# iteration in its incremental mode while one such net exists.
+proc trunk_set_wire_type {net type} {
+    set ops [trunk_wire_ops [$net getWire]]
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    foreach op $ops {
+        set new ""
+        switch -- [lindex $op 0] {
+            PATH { $encoder newPath [lindex $op 2] $type }
+            JUNCTION { $encoder newPath [dict get $ids [lindex $op 2]] $type }
+            SHORT { $encoder newPathShort [dict get $ids [lindex $op 2]] [lindex $op 3] $type }
+            VWIRE { $encoder newPathVirtualWire [dict get $ids [lindex $op 2]] [lindex $op 3] $type }
+            POINT { set new [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
+            POINT_EXT { set new [$encoder addPoint [lindex $op 2] [lindex $op 3] [lindex $op 4]] }
+            VIA { set new [$encoder addVia [lindex $op 2]] }
+            TECH_VIA { set new [$encoder addTechVia [lindex $op 2]] }
+            RECT { $encoder addRect {*}[lrange $op 2 5] }
+            ITERM { $encoder addITerm [lindex $op 2] }
+            BTERM { $encoder addBTerm [lindex $op 2] }
+        }
+        if {$new ne ""} {
+            dict set ids [lindex $op 1] $new
+        }
+    }
+    $encoder end
+}

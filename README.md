@@ -91,14 +91,22 @@ What is closed and what is open:
   (`runs/function_run.rst`). The front unit test does not reach three reset
   hazards that need metastability or a window near 1 ns; they were covered
   by reasoning. The layout has 69,045 instances against a plan of about
-  48,000. The DRC check ran the deck on 74 of the die's 368 windows. Whether
-  the sign-off's shift figures time the flip-flops behind the clock gates,
-  which OpenSTA leaves unclocked when the gates' test enable is held
-  constant, was not checked; the own flat timing opens the gates. The timing
-  models are corrected to flat timing by the same script that writes them,
-  so their check is partly circular (`runs/views_check.rst`). The views'
-  manifest of rel-1 names the run `unnamed`, because `make signoff` does not
-  pass `VIEWS_rel-1`.
+  48,000. The DRC check ran the deck on 74 of the die's 368 windows. The
+  timing models are corrected to flat timing by the same script that writes
+  them, so their check is partly circular (`runs/views_check.rst`). The
+  views' manifest of rel-1 names the run `unnamed`, because `make signoff`
+  did not pass a run name then.
+- Shift timing behind the clock gates: the sign-off command's own notes
+  (`signoff help closing`, section asap7) say that OpenSTA passes no rising
+  edge through an ICG whose enable or test enable is held at 1, so that a
+  flow leaves the registers behind it untimed, and that the sign-off times
+  them. Its shift-mode audit of rel-1 at SS_aged lists 25,762 timed
+  endpoints against 25,767 in func mode. The registers behind the 121 clock gates are
+  timed in both lists (6,144 endpoints of `u_decode.g_region_live` in shift
+  mode, 6,142 in func mode). The shift list adds the eight `scan_out` ports
+  and eight scan inputs, and lacks the reset synchronizers' asynchronous
+  pins and five gate inputs that the shift-mode constants hold. The own flat timing opens the gates as
+  well.
 
 ## RTL freeze
 
@@ -167,18 +175,20 @@ set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
 | `grt` | `grt.tcl` | `5_grt.odb` |
 | `route` | `route.tcl` | `6_route.odb` |
 | `eco` | `eco.tcl`, run as rounds 1 to 3 | `6_eco.odb`, `6_eco.spef` (the routed database again when nothing is left to repair) |
-| `final` | `fill.tcl`, `scripts/stream_gds.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds` |
+| `fill` | `fill.tcl` | `6_fill.odb`, `6_fill.spef` (the layout of release 1.0) |
+| `final` | `trunk_eco.tcl`, `scripts/stream_gds.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final_trunk_eco.rpt` |
 | `views` | `views.tcl`, `scripts/views_manifest.py` | LEF, Liberty for SS_aged, SS, TT and FF, netlist, SPEF, standalone SDC per mode, GDS, the set-up script and `manifest.csv` |
 | `check-views` | `scripts/check_views.py` | the views read back and compared with the final database and flat timing |
 | `signoff` | `scripts/run_signoff.sh` | own checks and `signoff run signoff/scone_sdm.toml` |
 
 The stage scripts are in `flow/openroad` and write to `build/pnr`.
-`flow/openroad/trunks.tcl` holds the trial route of the clock trunk nets
-(`runs/trunk_trial.rst`); the route stage does not call it yet.
+`flow/openroad/trunks.tcl` holds the clock trunk walk and the procedures of
+the trunk ECO, and also the earlier trial route of `runs/trunk_trial.rst`,
+which no stage calls.
 
 ## Hand-off views
 
-    make views VIEWS_rel-1=<run> THREADS=8
+    make views RUN=<run> THREADS=8
     make check-views
 
 build the views in `build/views` from the final database and check them.
