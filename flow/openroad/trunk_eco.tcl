@@ -105,22 +105,38 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
         lappend windows [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
             [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
     }
-    set obstructions {}
-    foreach layer_name $trunk_blocked_layers {
-        set layer [$tech findLayer $layer_name]
-        foreach rect [trunk_window_complement $windows] {
-            set obstruction [odb::dbObstruction_create $block $layer {*}$rect]
-            $obstruction setEffectiveWidth [$layer getWidth]
-            lappend obstructions $obstruction
-        }
-    }
+    set rects [trunk_window_complement $windows]
     log_step "pass $pass: [llength $group] of [llength $pending] trunk nets and [llength $neighbours] neighbours, [llength $windows] windows, $window_um um at trunk pins"
 
+    # Route with M2 to M5 blocked, or with M3 to M5 if pin access fails
+    # The router computes pin access with the blockages in place. In trial c
+    # (0.5 um windows) a register pin of a fixed net under the M2 blockage
+    # was left without an access point, and the router stopped with
+    # DRT-1231 in its fourth iteration.
     set start [clock seconds]
     set drc_report $pnr_dir/final_trunk_eco_drc_$pass.rpt
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 16
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
+    foreach layers [list $trunk_blocked_layers [lrange $trunk_blocked_layers 1 end]] {
+        set obstructions {}
+        foreach layer_name $layers {
+            set layer [$tech findLayer $layer_name]
+            foreach rect $rects {
+                set obstruction [odb::dbObstruction_create $block $layer {*}$rect]
+                $obstruction setEffectiveWidth [$layer getWidth]
+                lappend obstructions $obstruction
+            }
+        }
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 16} message]
+        foreach obstruction $obstructions {
+            odb::dbObstruction_destroy $obstruction
+        }
+        if {!$failed} {
+            break
+        }
+        if {![string match *DRT-1231* $message] || $layers ne $trunk_blocked_layers} {
+            error $message
+        }
+        log_step "pass $pass: $message, routed again with only [join [lrange $trunk_blocked_layers 1 end] -] blocked"
+        trunk_reload_router
     }
     foreach net [concat $group $neighbours] {
         if {[$net getWire] eq "NULL"} {
