@@ -83,7 +83,6 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
     } else {
         set group [expr {$progress ? $pending : [trunk_spread_nets $pending [expr {round($trunk_group_spacing_um * $dbu)}]]}]
         set window_um $trunk_retry_window_um
-        trunk_reload_router
     }
     foreach net [concat $group $neighbours] {
         if {[$net getWire] ne "NULL"} {
@@ -115,6 +114,7 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
     # DRT-1231 in its fourth iteration.
     set start [clock seconds]
     set drc_report $pnr_dir/final_trunk_eco_drc_$pass.rpt
+    set reload [expr {$pass > 1}]
     foreach layers [list $trunk_blocked_layers [lrange $trunk_blocked_layers 1 end]] {
         set obstructions {}
         foreach layer_name $layers {
@@ -124,6 +124,10 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
                 $obstruction setEffectiveWidth [$layer getWidth]
                 lappend obstructions $obstruction
             }
+        }
+        # A second route in one session reads the design again only through pin_access
+        if {$reload} {
+            trunk_reload_router
         }
         set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 16} message]
         foreach obstruction $obstructions {
@@ -136,7 +140,7 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
             error $message
         }
         log_step "pass $pass: $message, routed again with only [join [lrange $trunk_blocked_layers 1 end] -] blocked"
-        trunk_reload_router
+        set reload 1
     }
     foreach net [concat $group $neighbours] {
         if {[$net getWire] eq "NULL"} {
