@@ -72,6 +72,7 @@ proc trunk_marker_nets {report} {
 set trunk_eco_passes 8
 set first_window_um [env_or TRUNK_ECO_WINDOW_UM $trunk_window_um]
 set neighbour_window_um 1.0
+set neighbour_box_um 5.0
 set neighbours {}
 set signal_rerouted [dict create]
 set progress 1
@@ -93,14 +94,20 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
     # Block the lower layers outside the pin windows of the pass
     set windows [trunk_pin_windows $group [expr {round($window_um * $dbu)}]]
     set windows [trunk_separate_windows $windows [expr {round($trunk_window_gap_um * $dbu)}]]
+    # A neighbour gets its whole pin box when that is small, else its pin windows
     set margin [expr {round($neighbour_window_um * $dbu)}]
+    set small_box [expr {round($neighbour_box_um * $dbu)}]
+    set die [$block getDieArea]
     foreach net $neighbours {
         set pins [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
         set x1 [tcl::mathfunc::min {*}[lmap pin $pins {$pin xMin}]]
         set y1 [tcl::mathfunc::min {*}[lmap pin $pins {$pin yMin}]]
         set x2 [tcl::mathfunc::max {*}[lmap pin $pins {$pin xMax}]]
         set y2 [tcl::mathfunc::max {*}[lmap pin $pins {$pin yMax}]]
-        set die [$block getDieArea]
+        if {$x2 - $x1 > $small_box || $y2 - $y1 > $small_box} {
+            lappend windows {*}[lmap item [trunk_pin_windows [list $net] $margin] {lindex $item 3}]
+            continue
+        }
         lappend windows [list [expr {max([$die xMin], $x1 - $margin)}] [expr {max([$die yMin], $y1 - $margin)}] \
             [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
     }
@@ -194,7 +201,7 @@ for {set pass 1} {$pass <= $trunk_eco_passes && [llength $pending] + [llength $n
     }
     dict for {name -} $marked {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [dict exists $routed $name]} {
+        if {$net eq "NULL" || [dict exists $routed $name] || [$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
         # A fixed neighbour is routed again in the next pass
