@@ -82,7 +82,7 @@ $(eval $(call pnr_stamp,grt,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,route,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,eco,$(PNR_SDC) $(LATE_SCRIPTS),))
 $(eval $(call pnr_stamp,fill,$(LATE_SCRIPTS),))
-$(eval $(call pnr_stamp,trunk_eco,$(PNR_SDC) $(LATE_SCRIPTS) $(PNR_SCRIPTS)/trunks.tcl,))
+$(eval $(call pnr_stamp,trunk_eco,$(PNR_SDC) $(LATE_SCRIPTS) $(PNR_SCRIPTS)/trunks.tcl $(PNR_SCRIPTS)/trunk_final.tcl,))
 
 .PHONY: cts grt route eco fill final check-clock-layers
 
@@ -113,7 +113,12 @@ $(PNR_DIR)/6_fill.odb: $(PNR_DIR)/.fill.sha256 $(PNR_DIR)/6_eco.odb
 
 # Metal-only ECO of the clock trunks on the filled layout
 $(PNR_DIR)/final.odb: $(PNR_DIR)/.trunk_eco.sha256 $(PNR_DIR)/6_fill.odb
-	$(call pnr_run,trunk_eco)
+	$(call pnr_run,trunk_eco,1)
+	$(call pnr_run,trunk_eco,2)
+	$(call pnr_run,trunk_eco,3)
+	$(call pnr_run,trunk_eco,4)
+	$(call pnr_run,trunk_eco,5)
+	$(call pnr_run,trunk_final)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py
 	@echo "== gds: scripts/stream_gds.py"

@@ -91,3 +91,12 @@ in ``/var/cache/scone_sdm/teco``, at 6 threads.
        M2); 5 router markers, of them 3 between a fixed leaf net and a
        blockage and 2 shorts on M2 between a trunk and a fixed neighbour,
        the pairs of t1; 25 min for the route
+   * - c
+     - from b's result, the 94 trunks left with 0.5 um windows
+     - stopped in the fourth iteration with ``DRT-1231`` (a pin without
+       access point) on ``u_transpose.g_load[4].west_q[34]/D``, a pin of a
+       fixed signal net
+   * - e
+     - as c, with the pass routed again with M2 open after ``DRT-1231``
+     - stopped the same way on the same pin with M2 open, so the M2
+       blockage over the pin is not the cause

@@ -30,9 +30,15 @@ commit `f785303` with an empty build folder and home
 (`runs/closing_run.rst`). Commit `f785303` differs from commit `59b541c`,
 whose clean run full-11 came first, only in records, in `runs/signoff.csv`
 (full-11's figures, against which rel-1's passed the record check) and in
-`signoff/pending`. The detailed router does not repeat exactly at 12
-threads, so rel-1's figures differ slightly from full-11's (setup +21.5
-against +21.4 ps, hold +4.4 against +5.2 ps).
+`signoff/pending`. rel-1's figures differ slightly from full-11's (setup
++21.5 against +21.4 ps, hold +4.4 against +5.2 ps) although the inputs were
+the same. The first stage whose output differs is the repair stage: from
+the same placed database its mirroring step mirrored 19,791 instances in
+full-11 and 19,790 in rel-1, one buffer apart, and the repairs after the
+clock tree again differ by one mirrored buffer, which then reaches the
+detailed router. Two further runs of the repair stage on rel-1's placed
+database gave rel-1's result byte for byte, so why full-11's mirroring
+differed was not found (`runs/closing_run.rst`).
 
 Two of the project's own checks miss, and stand in `signoff/pending` under
 keys without a colon, which the sign-off command does not judge: the clock
@@ -176,7 +182,7 @@ set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
 | `route` | `route.tcl` | `6_route.odb` |
 | `eco` | `eco.tcl`, run as rounds 1 to 3 | `6_eco.odb`, `6_eco.spef` (the routed database again when nothing is left to repair) |
 | `fill` | `fill.tcl` | `6_fill.odb`, `6_fill.spef` (the layout of release 1.0) |
-| `final` | `trunk_eco.tcl`, `scripts/stream_gds.py` | `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final_trunk_eco.rpt` |
+| `final` | `trunk_eco.tcl` as passes 1 to 5, `trunk_final.tcl`, `scripts/stream_gds.py` | `6_trunk.odb` after each pass, `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final_trunk_eco.rpt` |
 | `views` | `views.tcl`, `scripts/views_manifest.py` | LEF, Liberty for SS_aged, SS, TT and FF, netlist, SPEF, standalone SDC per mode, GDS, the set-up script and `manifest.csv` |
 | `check-views` | `scripts/check_views.py` | the views read back and compared with the final database and flat timing |
 | `signoff` | `scripts/run_signoff.sh` | own checks and `signoff run signoff/scone_sdm.toml` |
