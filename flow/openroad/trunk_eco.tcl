@@ -17,10 +17,12 @@ set done_mark $pnr_dir/6_trunk.done
 set state_file $pnr_dir/6_trunk_next.txt
 set rerouted_file $pnr_dir/6_trunk_rerouted.txt
 set digest_file $pnr_dir/6_trunk_digests.txt
+set stop_mark $pnr_dir/6_trunk.stopped
 if {$round == 1} {
-    file delete $done_mark $state_file $rerouted_file $digest_file
+    file delete $done_mark $stop_mark $state_file $rerouted_file $digest_file $pnr_dir/6_trunk.odb $pnr_dir/6_trunk_clean.odb
+    close [open $rerouted_file w]
 } elseif {[file exists $done_mark]} {
-    log_step "pass $round: an earlier pass left nothing to route"
+    log_step "pass $round: the passes are done"
     exit
 }
 load_stage [expr {$round == 1 ? "6_fill.odb" : "6_trunk.odb"}] 0
@@ -151,7 +153,17 @@ log_step "pass $round: [llength $windows] windows, $window_um um at trunk pins"
 # Route the nets of the pass on the stored access points
 set start [clock seconds]
 set drc_report $pnr_dir/6_trunk_drc_$round.rpt
-detailed_route -no_pin_access -output_drc $drc_report -verbose 1 -droute_end_iter 16
+# Stop the passes if the router stops
+# In trials c, e and n2 the router stopped with DRT-1231 on a fixed net's pin
+# in every pass that started from a database whose access points had been
+# computed with the blockages in place. The database of this pass is then
+# not saved, and trunk_final.tcl takes the last pass that left no marker.
+if {[catch {detailed_route -no_pin_access -output_drc $drc_report -verbose 1 -droute_end_iter 16} message]} {
+    log_step "pass $round: the router stopped ($message), no further pass"
+    close [open $stop_mark w]
+    close [open $done_mark w]
+    exit
+}
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
@@ -215,6 +227,10 @@ dict for {name kind} $next {
 }
 close $stream
 save_stage 6_trunk
+if {$markers == 0} {
+    file copy -force $pnr_dir/6_trunk.odb $pnr_dir/6_trunk_clean.odb
+    log_step "pass $round: no marker, kept as 6_trunk_clean.odb"
+}
 if {[dict size $next] == 0} {
     log_step "pass $round: every trunk on $clock_trunk_min_layer-$clock_trunk_max_layer, no marker on the nets of the pass"
     close [open $done_mark w]

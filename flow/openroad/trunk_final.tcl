@@ -4,7 +4,19 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 source $flow_dir/trunks.tcl
 package require md5
-load_corner_stage 6_trunk.odb 1
+
+# Take the last pass, or the last pass without a marker if the passes stopped
+# or ran out with nets left, or else the filled layout
+set complete [expr {[file exists $pnr_dir/6_trunk.done] && ![file exists $pnr_dir/6_trunk.stopped]}]
+if {$complete} {
+    set source 6_trunk.odb
+} elseif {[file exists $pnr_dir/6_trunk_clean.odb]} {
+    set source 6_trunk_clean.odb
+} else {
+    set source 6_fill.odb
+}
+log_step "final layout from $source"
+load_corner_stage $source 1
 set block [ord::get_db_block]
 
 # Check that only the nets of the passes moved
@@ -40,10 +52,9 @@ log_step "$compared wires as in the filled layout, [dict size $rerouted] nets ro
 # Report the trunks and the passes
 set trunks [clock_trunk_nets]
 set low [trunk_low_nets $trunks]
-set passes_left [expr {![file exists $pnr_dir/6_trunk.done]}]
 log_step "[llength $low] trunk nets below $clock_trunk_min_layer away from their pins"
-if {$passes_left} {
-    log_step "the last pass left nets to route: [string trim [read [open $pnr_dir/6_trunk_next.txt]]]"
+if {!$complete} {
+    log_step "the passes did not finish: [expr {[file exists $pnr_dir/6_trunk.stopped] ? "the router stopped" : "nets were left after the last pass"}]"
 }
 
 # Write the final database, netlist and parasitics
@@ -66,7 +77,7 @@ log_step "wrote $pnr_dir/final.spef"
 # Time the result
 set report $pnr_dir/final_trunk_eco.rpt
 utl::teeFileBegin $report
-puts "after the trunk ECO: [dict size $rerouted] nets routed again, [llength $low] trunk nets below $clock_trunk_min_layer"
+puts "after the trunk ECO ($source): [dict size $rerouted] nets routed again, [llength $low] trunk nets below $clock_trunk_min_layer"
 report_corners
 report_paths -path_delay min -group_path_count 5 -digits 1
 utl::teeFileEnd
