@@ -100,3 +100,28 @@ in ``/var/cache/scone_sdm/teco``, at 6 threads.
      - as c, with the pass routed again with M2 open after ``DRT-1231``
      - stopped the same way on the same pin with M2 open, so the M2
        blockage over the pin is not the cause
+   * - n1
+     - as b, routed on the access points stored in the database
+       (``detailed_route -no_pin_access``), 4 threads
+     - iteration 0 as in b (1,073 markers); stopped by hand to free memory
+       for the closing run
+   * - n2
+     - as c, on the stored access points
+     - stopped with ``DRT-1231`` on the same pin as c and e
+
+Trials c, e and n2 all started from trial b's database, and all stopped on
+the same pin whatever was blocked and whether the access points were
+computed again or read from the database. Trial b had computed its access
+points with the blockages in place and written them into its database, and
+the router can take access points stored in a database instead of
+computing them, so the likely cause is an access point that b computed
+under the blockages. That was not shown. The stage therefore never computes access points with
+blockages in place. Each pass is an OpenROAD session of its own, because a
+second ``detailed_route`` in one session runs on the router's copy of the
+design and only ``pin_access`` reads the design again, and every pass routes
+on the access points stored by the last full route of the ECO stage.
+
+If the router stops in a pass all the same, the stage stops its passes and
+the final database is the last pass that left no marker on its nets, or the
+filled layout of release 1.0 if there is none. The trunk layer check then
+fails and shows it.

@@ -42,6 +42,7 @@ foreach net $trunks {
 }
 set pending [trunk_low_nets $trunks]
 set neighbours {}
+set marked_nets {}
 if {[file exists $state_file]} {
     set stream [open $state_file]
     foreach line [split [read $stream] \n] {
@@ -53,15 +54,33 @@ if {[file exists $state_file]} {
         if {$net eq "NULL"} {
             error "net $name of $state_file is not in the database"
         }
-        if {$kind eq "trunk"} {
-            lappend pending $net
-        } else {
+        if {$kind eq "neighbour"} {
             lappend neighbours $net
+        } else {
+            lappend pending $net
+        }
+        if {$kind ne "trunk"} {
+            lappend marked_nets $net
         }
     }
     close $stream
 }
 set pending [lsort -unique $pending]
+
+# Mend the markers in the last pass without blockages
+# Every pass so far left a few shorts between a trunk and a fixed neighbour
+# (run rel-2: 2 in pass 1 and 2 in pass 2, each time at a different
+# neighbour). The last pass routes only the nets of those markers, with
+# nothing blocked, so that the router can move both nets as in a full route.
+# Their trunks may then leave a little wire below M6, which the trunk layer
+# check reports.
+set last_round 5
+set cleanup [expr {$round == $last_round && [llength $marked_nets] > 0}]
+if {$cleanup} {
+    set pending [lsort -unique [lmap net $marked_nets {expr {[dict exists $trunk_names [$net getName]] ? $net : [continue]}}]]
+    set neighbours [lsort -unique [lmap net $marked_nets {expr {[dict exists $trunk_names [$net getName]] ? [continue] : $net}}]]
+    log_step "pass $round: last pass, only the nets of the last markers, nothing blocked"
+}
 log_step "pass $round: [llength $pending] of [llength $trunks] trunk nets and [llength $neighbours] neighbours to route"
 
 # Record the shapes of every routed net before the first pass
@@ -140,7 +159,7 @@ foreach net $neighbours {
         [expr {min([$die xMax], $x2 + $margin)}] [expr {min([$die yMax], $y2 + $margin)}]]
 }
 set obstructions {}
-foreach layer_name $trunk_blocked_layers {
+foreach layer_name [expr {$cleanup ? {} : $trunk_blocked_layers}] {
     set layer [$tech findLayer $layer_name]
     foreach rect [trunk_window_complement $windows] {
         set obstruction [odb::dbObstruction_create $block $layer {*}$rect]
@@ -192,6 +211,10 @@ if {[file exists $drc_report]} {
         if {[llength [lmap name $names {expr {[dict exists $routed $name] ? $name : [continue]}}]] == 0} {
             continue
         }
+        # A marker between one net and the blockages goes with the blockages
+        if {[llength $names] == 1 && [string match *obstruction:* $sources]} {
+            continue
+        }
         incr markers
         foreach name $names {
             dict set marked $name 1
@@ -219,7 +242,7 @@ dict for {name -} $marked {
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    dict set next $name [expr {[dict exists $trunk_names $name] ? "trunk" : "neighbour"}]
+    dict set next $name [expr {[dict exists $trunk_names $name] ? "marked" : "neighbour"}]
 }
 set stream [open $state_file w]
 dict for {name kind} $next {
