@@ -492,6 +492,45 @@ The timing models count the block's clock tree into their arcs, so a top
 timed with them sees the insertion delay of the layout that they were written
 from. Use the tables to plan the top's tree, and the models to check it.
 
+Hold margin
+~~~~~~~~~~~
+
+The block meets hold on its own extracted wires at every corner, after the
+8 ps of hold uncertainty in its SDC. The figures below are the sign-off
+command's worst hold slack of the release run, rel-1, over every endpoint of
+the block, and they are the same in the func and shift modes.
+
+.. list-table:: Worst hold slack inside the block, release run rel-1
+   :header-rows: 1
+
+   * - corner
+     - hold slack (ps)
+     - path
+   * - FF
+     - +4.4
+     - ``u_decode.g_region_live[0].shadow_bits[37]`` to ``live_q[37]/D``
+   * - TT
+     - +9.1
+     - ``u_lane0.s5_score_q[6]`` to ``u_lane0.s4_prior_q[3]/SI``
+   * - SS
+     - +16.2
+     - the same path
+   * - SS_aged
+     - +17.4
+     - the same path
+
+Flat timing at a top can read hold inside a block a few ps worse than the
+block alone: with both netlists and every SPEF loaded, an ASAP7 top of
+160,000 cells read 4 to 6 ps less hold inside its block, according to the
+sign-off command's notes on closing (section asap7, at 20,000 cells and
+more). This was not measured on ``scone_sdm``. The +4.4 ps at FF is less
+than the upper end of that range, so time the channel top flat at FF with
+this block's netlist and SPEF, and do not add hold uncertainty on the
+block's internal paths beyond the 8 ps that its SDC already carries. A hold
+miss that flat timing finds inside the block cannot be mended from the top,
+because it moves launch and capture alike, and needs an ECO on the block's
+layout.
+
 Port budgets
 ------------
 

@@ -85,13 +85,7 @@ log_step "pass $round: [llength $pending] of [llength $trunks] trunk nets and [l
 
 # Record the shapes of every routed net before the first pass
 if {$round == 1} {
-    set stream [open $digest_file w]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            puts $stream [list [$net getName] [md5::md5 -hex [trunk_wire_geometry [$net getWire]]]]
-        }
-    }
-    close $stream
+    trunk_write_digests $digest_file
 }
 if {[llength $pending] + [llength $neighbours] == 0} {
     log_step "pass $round: nothing to route"

@@ -699,16 +699,34 @@ proc trunk_wire_ops {wire} {
 }
 
 # Geometry of a wire without its wire types
+# Layers, vias and pins are named, so that the result compares across sessions.
 proc trunk_wire_geometry {wire} {
     set geometry {}
     foreach op [trunk_wire_ops $wire] {
         switch -- [lindex $op 0] {
-            PATH { lappend geometry [lrange $op 0 2] }
-            JUNCTION - SHORT - VWIRE { lappend geometry [lrange $op 0 3] }
+            PATH { lappend geometry [list PATH [lindex $op 1] [[lindex $op 2] getName]] }
+            JUNCTION - SHORT - VWIRE { lappend geometry [list {*}[lrange $op 0 2] [[lindex $op 3] getName]] }
+            VIA - TECH_VIA { lappend geometry [list {*}[lrange $op 0 1] [[lindex $op 2] getName]] }
+            ITERM {
+                set iterm [lindex $op 2]
+                lappend geometry [list ITERM [lindex $op 1] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            BTERM { lappend geometry [list BTERM [lindex $op 1] [[lindex $op 2] getName]] }
             default { lappend geometry $op }
         }
     }
     return $geometry
+}
+
+# Write a digest of the shapes of every routed net
+proc trunk_write_digests {file} {
+    set stream [open $file w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            puts $stream [list [$net getName] [md5::md5 -hex [trunk_wire_geometry [$net getWire]]]]
+        }
+    }
+    close $stream
 }
 
 # Encode a net's wire again with another wire type and the same shapes
