@@ -294,3 +294,23 @@ named in the last column.
      - 69,045
      - 226.53 x 151.74, 51.8%
      - ``closing_run.rst``
+   * - trunk ECO b (rel-1's filled layout, one pass, every other net FIXED, 6 threads)
+     - trunk route; 126.9 um of trunk wire below M6 left on 94 nets
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 5 router markers
+     - 69,045
+     - 226.53 x 151.74, 51.8%
+     - ``trunk_eco.rst``
+   * - rel-2 (``make signoff`` from a clean clone of ``11326d7``, continued after the fill at ``ead933c``, ``cc502bf`` and ``460c4be``, 12 threads)
+     - sign-off verdict: SIGNOFF PASS, 28 passed, frozen check passed; trunk wire below M6 14.8 um on 13 nets
+     - +24.0 (sign-off)
+     - 0
+     - +4.3 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 69,048
+     - 226.53 x 151.74, 51.8%
+     - ``trunk_eco.rst``

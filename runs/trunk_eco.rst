@@ -125,3 +125,130 @@ If the router stops in a pass all the same, the stage stops its passes and
 the final database is the last pass that left no marker on its nets, or the
 filled layout of release 1.0 if there is none. The trunk layer check then
 fails and shows it.
+
+Run rel-2
+---------
+
+Run rel-2 was meant as the closing run of the trunk ECO: ``make signoff
+THREADS=12 RUN=rel-2`` in a fresh clone with an empty build folder and home,
+``SIGNOFF_ARGS=--record``. It is not one uninterrupted run of one commit,
+because the stage was mended while it ran:
+
+- The stages up to the fill ran from commit ``11326d7``. Their scripts and
+  inputs are the same in every later commit named here.
+- After the fill, the run was stopped and continued with ``make signoff`` at
+  commit ``ead933c`` (passes in sessions of their own, on the stored access
+  points), which ran passes 1 to 3.
+- The clone was brought to commit ``cc502bf`` during pass 3. Passes 4 and 5
+  ran from it. Its change (a marker against the blockages alone no longer
+  keeps a net in the passes, and a last pass without blockages for the nets
+  of the remaining markers) did not come into play, because passes 3 and 4
+  left no marker.
+- ``trunk_final.tcl`` of ``cc502bf`` stopped: its check found all 68,844
+  wires outside the passes changed, because the digests of pass 1 held the
+  handles of layers and vias, which differ between sessions. Commit
+  ``460c4be`` names them instead. The digests of ``6_fill.odb`` were written
+  again with it in a session of their own, ``trunk_final.tcl`` was run by
+  hand, and the run was continued with ``make -o build/pnr/final.odb
+  signoff``.
+
+.. list-table:: Passes of rel-2 (12 threads)
+   :header-rows: 1
+
+   * - pass
+     - nets routed
+     - trunks below M6 after it
+     - router markers on its nets
+     - time (s)
+   * - 1
+     - 199 trunks
+     - 84
+     - 5 (2 shorts on M2 and M5 between a trunk and a fixed neighbour, 3
+       of one trunk against the blockages)
+     - 908
+   * - 2
+     - 87 trunks, 2 neighbours
+     - 37
+     - 5 (1 short on M5 and 1 on M2 against a neighbour, 3 against the
+       blockages)
+     - 631
+   * - 3
+     - 39 trunks, 2 neighbours
+     - 27
+     - 0
+     - 549
+   * - 4
+     - 27 trunks
+     - 16
+     - 0
+     - 503
+   * - 5
+     - 16 trunks
+     - 13
+     - 0
+     - 475
+
+The final database is pass 5's. ``trunk_final.tcl`` found the 68,844 other
+wires as in the filled layout and 203 nets routed again, and 13 trunk nets
+still below M6. The flow's own timing after the ECO read setup +24.0 ps at
+SS_aged and hold +4.8 ps at FF (before it, after ECO round 3: +23.2 and
++5.4 ps).
+
+The sign-off command gave ``SIGNOFF PASS`` for rel-2 (28 passed; the
+record check wrote its figures and compared none, because the run was made
+with ``--record``). Its ``frozen`` check passed with 0 changes to the
+netlist, the base layers, the pins and the outline, and counted 200 nets
+rerouted (``trunk_final.tcl`` counts 203 nets routed again; the difference
+of 3 was not looked into).
+
+.. list-table:: rel-2 against rel-1 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - rel-1
+     - rel-2
+   * - setup, func SS_aged
+     - +21.5 ps
+     - +24.0 ps
+   * - hold, FF / TT / SS / SS_aged
+     - +4.4 / +9.1 / +16.2 / +17.4 ps
+     - +4.3 / +6.4 / +12.9 / +13.9 ps
+   * - worst data slew, SS_aged
+     - 62.4 ps
+     - 61.7 ps
+   * - clock slew, TT
+     - 39.8 ps
+     - 41.7 ps
+   * - ``core_clk`` skew at SS_aged, own clock report
+     - 80.1 ps
+     - 79.7 ps on the filled layout, 77.6 ps after the ECO
+   * - trunk wire below M6 outside pin access
+     - 854.3 um, 199 nets
+     - 14.8 um, 13 nets
+   * - wire on M5 / M6 / M7
+     - 23,914 / 23,861 / 12,289 um
+     - 23,189 / 24,042 / 13,098 um
+   * - router markers, DRC, LVS, IR drop
+     - 0, pass, pass, 9.25 mV VDD
+     - 0, pass, pass, 9.25 mV VDD
+   * - power
+     - 84.26 mW
+     - 84.28 mW
+
+Of the 13 trunk nets left, 8 are the root of ``buf_clk`` and the clocks of
+the ingest entry gates (``clknet_0_u_ingest.g_entry[*].entry_clk``), whose
+pins lie close together between x 13 and 37 um and y 70 and 84 um. Why each
+of them stays below M6 was not read. The count fell by about a third in
+each of the last three passes, so more passes would likely lower it further
+but were not run.
+
+What failed or went unchecked
+-----------------------------
+
+- The trunk rule is not met (14.8 um), so release 1.1 was not made and
+  ``signoff run --release`` was not run on rel-2.
+- rel-2 is not one uninterrupted run, and the stage as committed last
+  (``460c4be``) has not run from the fill to the final database in one go.
+- t1's M6 short against ``VDD`` was not reproduced in two passes.
+- Whether the router's stored access points of trial b caused the
+  ``DRT-1231`` stops of trials c, e and n2 was not shown.

@@ -40,16 +40,37 @@ detailed router. Two further runs of the repair stage on rel-1's placed
 database gave rel-1's result byte for byte, so why full-11's mirroring
 differed was not found (`runs/closing_run.rst`).
 
-Two of the project's own checks miss, and stand in `signoff/pending` under
-keys without a colon, which the sign-off command does not judge: the clock
-trunk layer check (854.3 um of trunk wire below M6 outside pin access) and
-the clock report's aim (`core_clk` skew 80.1 ps at SS_aged against 80 ps).
-Each was tried three times (`runs/closing_run.rst`, section Attempts on
-the two own misses). Every other own
-check passes in rel-1: floorplan targets, SLVT, scan shift through all eight
-chains of the final netlist, flat timing in both modes at SS_aged and FF,
-the 18 scan and test ports in func mode at four corners, and the hand-off
-views checks.
+**Release 1.1 was not made.** It was to move the clock trunks that run
+below M6 onto M6 and M7 by a metal-only ECO on the layout of release 1.0.
+The flow now has that ECO after the fill (`flow/openroad/trunk_eco.tcl`,
+`runs/trunk_eco.rst`): it routes those trunks again in passes with every
+other wire held as it is, and the sign-off configuration's `[frozen]` table
+has the sign-off command prove that cells, places, fill, netlist, pins and
+outline are those of the filled layout. In run rel-2 it took the trunk wire
+below M6 from 854.3 um on 199 nets (rel-1) to 14.8 um on 13 nets after five
+passes, with 68,844 other wires unchanged and no router marker, so the
+trunk rule is still not met. The sign-off command gave `SIGNOFF PASS` for
+rel-2 (28 passed) with its `frozen` check passing (200 nets rerouted, no
+change to netlist, base layers, pins or outline), setup +24.0 ps at SS_aged
+and hold +4.3 ps at FF, and the own clock report met its skew aim there
+(77.6 ps). rel-2 is also not one uninterrupted run of one
+commit, because the stage was mended while it ran (`runs/trunk_eco.rst`,
+section Run rel-2). Release 1.0 (commit `f785303`) is built by checking that
+commit out and running `make signoff`; its flow has no trunk ECO, and its
+final database is what this flow calls `6_fill.odb`.
+
+In rel-1 two of the project's own checks missed: the clock trunk layer
+check (854.3 um of trunk wire below M6 outside pin access) and the clock
+report's aim (`core_clk` skew 80.1 ps at SS_aged against 80 ps), each tried
+three times (`runs/closing_run.rst`, section Attempts on the two own
+misses). In rel-2 the clock report meets its aim (77.6 ps), and only the
+trunk layer check misses (14.8 um). It stands in `signoff/pending` under a
+key without a colon, which the sign-off command does not judge. Every other
+own check passes in rel-1 and in rel-2: floorplan targets, SLVT, scan shift
+through all eight chains of the final netlist, flat timing in both modes at
+SS_aged and FF, the 18 scan and test ports in func mode at four corners,
+and the hand-off views checks. The targets table below is still that of
+release 1.0 (rel-1); rel-2's figures are in `runs/trunk_eco.rst`.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -67,7 +88,7 @@ views checks.
 | port registers' clock within 50 ps of their mean | met: `core_clk` 6.3 ps, `buf_clk` 8.3 ps at SS_aged | rel-1 sign-off |
 | `core_clk` insertion and skew, registers and SRAMs | 382.8 to 462.9 ps, skew 80.1 ps at SS_aged (aim 80 ps, missed by 0.1 ps); 199.0 to 254.8 ps, skew 55.9 ps at FF | rel-1, `scripts/clock_report.tcl` |
 | `buf_clk` insertion and skew | 204.1 to 217.4 ps, skew 13.3 ps at SS_aged; 107.1 to 116.2 ps, skew 9.1 ps at FF | rel-1, clock report |
-| clock trunks on M6 and M7 only | not met: 854.3 um of trunk wire (514 shapes) below M6 outside pin access | rel-1, own check |
+| clock trunks on M6 and M7 only | not met: 854.3 um of trunk wire (514 shapes) below M6 outside pin access in rel-1; 14.8 um (26 shapes on 13 nets) after the trunk ECO | rel-1 and rel-2, own check |
 | routed wire by layer, every net | M2 109,882, M3 173,234, M4 86,701, M5 23,914, M6 23,861, M7 12,289 um; none on M1, M8 or M9 | rel-1 sign-off, from the routed wires of the final database |
 | SLVT at most 28% of instances | 0.83% of 69,045 instances | rel-1, own check |
 | planned size about 48,000 instances | 51,103 cells synthesized; 69,045 instances in the final layout, of which 2,377 hold buffers and 2,241 clock buffers (and 1,098 tree dummy loads); base-9 had 79,769 with 11,452 hold buffers | rel-1, clock report |
@@ -87,8 +108,10 @@ What is closed and what is open:
   synthesis to the hand-off views and their checks, and every check of the
   sign-off command.
 - Open (`signoff/pending`, own checks only): the clock trunk wires below M6
-  and the `core_clk` skew aim, with their figures above. Their causes and
-  the attempts are in `runs/closure_trials.rst` and `runs/trunk_trial.rst`.
+  (14.8 um in rel-2). The `core_clk` skew aim, missed in rel-1, is met in
+  rel-2. Their causes and
+  the attempts are in `runs/closure_trials.rst`, `runs/trunk_trial.rst` and
+  `runs/trunk_eco.rst`.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count). It was tried twice: a
   functional argument and a sweep of 90 core resets around table updates
