@@ -242,6 +242,16 @@ of them stays below M6 was not read. The count fell by about a third in
 each of the last three passes, so more passes would likely lower it further
 but were not run.
 
+The own checks of rel-2 passed except two. The trunk layer check failed as
+above. The views check failed inside the run only because its own ``make
+check-views`` did not carry the ``-o build/pnr/final.odb`` of the resumed
+run and started the trunk ECO again from pass 1. That make was stopped
+before it wrote anything but its pass files, and ``make -o
+build/pnr/final.odb check-views`` then passed: abstract 135 pins at die
+size, hand-off SDC of both modes at four corners, models within 0.0 ps of
+flat timing. The views manifest names the run rel-2 and commit ``460c4be``.
+Short excerpts of rel-2's reports are in ``runs/trunk_eco_excerpts.txt``.
+
 What failed or went unchecked
 -----------------------------
 

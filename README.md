@@ -69,7 +69,8 @@ key without a colon, which the sign-off command does not judge. Every other
 own check passes in rel-1 and in rel-2: floorplan targets, SLVT, scan shift
 through all eight chains of the final netlist, flat timing in both modes at
 SS_aged and FF, the 18 scan and test ports in func mode at four corners,
-and the hand-off views checks. The targets table below is still that of
+and the hand-off views checks (in rel-2 run by hand after the resumed run's
+own call had restarted the ECO, `runs/trunk_eco.rst`). The targets table below is still that of
 release 1.0 (rel-1); rel-2's figures are in `runs/trunk_eco.rst`.
 
 | target (the specification's) | measured | run |
