@@ -239,7 +239,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with the
 floorplan check, `signoff run --early` on the placed database, and the scan
 shift simulation through all eight chains of the placed database, and ends
 with a line `N passed, N failed`. CI runs it through `.ci/run`. On a clean
-clone with an empty HOME it passed 10 of 10 in 951 s on commit `3a3106f`
-(the release records, machine otherwise idle), in 998 s on commit `59b541c`,
+clone with an empty HOME it passed 10 of 10 in 1,034 s on commit `23840ae`
+(the trunk ECO records, machine otherwise idle but for its own views check),
+in 951 s on commit `3a3106f` (the release records, machine otherwise idle), in 998 s on commit `59b541c`,
 held to 3 of the machine's 15 cores beside run full-11, and in 863 s on
 commit `d8d46a6` with one sign-off run beside it.
