@@ -136,8 +136,37 @@ coverage, mutants) passed on the new RTL, and so did equivalence, gate-level
 simulation and crossings.
 
 rel-3's skew is 20 ps above rel-1's and rel-2's. Its ECO split leaf nets in
-the first two rounds (77 clock pins up to 56.2 ps after the route), and the
-split leaves come out later than the rest. Not read further.
+the first two rounds (77 clock pins up to 56.2 ps after the route). A probe
+outside the flow (the clock report's timing of rel-3's final database and
+SPEF at SS_aged, with each register clock pin's chain of drivers written
+out) read the 11,028 register clock pins by the number of the ECO's split
+buffers (``clkbuf_slew_*``) between them and the clock gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - split buffers on the path
+     - pins
+     - earliest, mean, latest (ps)
+   * - none
+     - 7,069
+     - 426.9, 451.5, 472.2
+   * - one
+     - 3,149
+     - 424.5, 445.5, 486.7
+   * - two
+     - 782
+     - 408.3, 439.6, 508.9
+   * - three
+     - 28
+     - 454.8, 457.3, 461.6
+
+Both ends of the skew lie behind two nested splits: the earliest pin
+(408.3 ps) and the seven pins over 488.3 ps (80 ps after it), which hang
+on ``clkbuf_slew_85``/``86`` behind ``clkbuf_slew_13`` (lane 1, stage 7
+gate) and ``clkbuf_slew_75``/``76`` behind ``clkbuf_slew_6`` (lane 0,
+stage 8 gate). Without those seven pins the skew would read 78.4 ps. The
+pins behind no split span 45.3 ps. The flow was not changed for this.
 
 Trials on the trunk ECO's stop
 ------------------------------
