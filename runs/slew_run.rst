@@ -1,5 +1,5 @@
-Clock slew at SS_aged and run rel-3
-===================================
+Clock slew at SS_aged and runs rel-3 to rel-6
+=============================================
 
 The specification limits clock nets to 45 ps at SS_aged. The sign-off
 command times clock slew at TT only, and holds clock pins to the 70 ps data
@@ -139,34 +139,40 @@ rel-3's skew is 20 ps above rel-1's and rel-2's. Its ECO split leaf nets in
 the first two rounds (77 clock pins up to 56.2 ps after the route). A probe
 outside the flow (the clock report's timing of rel-3's final database and
 SPEF at SS_aged, with each register clock pin's chain of drivers written
-out) read the 11,028 register clock pins by the number of the ECO's split
-buffers (``clkbuf_slew_*``) between them and the clock gate:
+out) sorted the 11,028 register clock pins by the slew splits
+(``clkbuf_slew_*``) between each pin and its clock gate. A split counts as
+the tree's when its buffer is already in ``4_cts.def`` (58 such buffers,
+made by the slew repair after the tree), and as the ECO's otherwise:
 
 .. list-table::
    :header-rows: 1
 
-   * - split buffers on the path
+   * - splits between pin and gate
      - pins
      - earliest, mean, latest (ps)
    * - none
-     - 7,069
-     - 426.9, 451.5, 472.2
-   * - one
-     - 3,149
-     - 424.5, 445.5, 486.7
-   * - two
-     - 782
-     - 408.3, 439.6, 508.9
-   * - three
-     - 28
-     - 454.8, 457.3, 461.6
+     - 10,252
+     - 408.3, 447.6, 472.2
+   * - one of the tree's
+     - 386
+     - 447.7, 466.5, 486.7
+   * - two of the tree's
+     - 3
+     - 439.3, 442.0, 447.4
+   * - one of the ECO's
+     - 380
+     - 445.6, 466.3, 485.5
+   * - one of the ECO's under one of the tree's
+     - 7
+     - 493.7, 500.3, 508.9
 
-Both ends of the skew lie behind two nested splits: the earliest pin
-(408.3 ps) and the seven pins over 488.3 ps (80 ps after it), which hang
-on ``clkbuf_slew_85``/``86`` behind ``clkbuf_slew_13`` (lane 1, stage 7
-gate) and ``clkbuf_slew_75``/``76`` behind ``clkbuf_slew_6`` (lane 0,
-stage 8 gate). Without those seven pins the skew would read 78.4 ps. The
-pins behind no split span 45.3 ps. The flow was not changed for this.
+The earliest pin (``u_decode.g_prior_shadow[5].word_q[17]``, 408.3 ps)
+has no split below its gate. The seven latest pins hang on ECO splits
+(``clkbuf_slew_85``/``86`` and ``75``/``76``) under the tree's splits
+``clkbuf_slew_13`` (lane 1, stage 7 gate) and ``clkbuf_slew_6`` (lane 0,
+stage 8 gate), and without them the skew would read 78.4 ps. A single
+split of either kind puts its pins about 19 ps after the unsplit mean. The
+flow was not changed for this.
 
 Trials on the trunk ECO's stop
 ------------------------------
@@ -197,3 +203,74 @@ found.
 
 Run rel-4 was started from ``281260f`` (the ``pin_access`` change) and
 stopped by hand during placement, when trial pa failed.
+
+Run rel-5
+---------
+
+``SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-5`` in a fresh clone
+of ``f9de4d5`` with an empty build folder and home, uninterrupted, the first
+run with the ECO's clock slew count and the trunk ECO's seven passes. Stage
+times: place 420 s, clock tree 280 + 147 s, global route 173 s (overflow 0),
+detailed route 1,081 s (0 violations), ECO rounds 1 to 3 1,114, 1,131 and
+78 s, fill 39 s, trunk ECO passes 398 to 787 s each (3,467 s in all), final
+database 246 s, sign-off command 683 s.
+
+The ECO's first round counted 59 clock pins over 45 ps at SS_aged (worst
+52.1 ps, ``u_decode.g_region_live[5].shadow_bits[238]/CLK``) among its
+violations, and split 17 leaf nets, after which no clock pin was over the
+limit. The second round repaired hold at FF, and the third found nothing
+left, so rounds 4 and 5 did not run::
+
+    [flow] round 1: hold at SS_aged, hold at SS, hold at FF, slew or capacitance, 59 clock pins over the clock slew limit
+    [flow] clock slew repair round 1: 0 resized, 17 split, 0 port buffers
+    [flow] round 3: no setup, hold, slew or capacitance violation left
+
+No trunk ECO pass stopped on a pin without access point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - trunk nets below M6 after it
+     - router markers
+   * - before
+     - 205
+     -
+   * - 1
+     - 84
+     - 3 on 6 nets
+   * - 2
+     - 38
+     - 0
+   * - 3
+     - 22
+     - 0
+   * - 4
+     - 11
+     - 0
+   * - 5
+     - 7
+     - 0
+   * - 6
+     - 5
+     - 0
+   * - 7
+     - 5
+     - 0
+
+``trunk_final.tcl`` took pass 7's database, found 70,344 wires as in the
+filled layout and 208 nets routed again, and the own trunk layer check
+then read 5.5 um on five nets (``clknet_balance_239``, ``240``, ``241``,
+``332``, ``361``, 1.2 to 1.7 um each on M3 and 0.2 um on M5). Passes 6 and
+7 left the same five nets.
+
+The sign-off command gave ``SIGNOFF FAIL`` with 27 checks passed, and its one
+failed item was ``frozen``'s::
+
+    fail pending/run : nothing fails under the pending row scone_sdm:frozen:run: remove the row
+
+The frozen check's own items passed (netlist, base layers, pins and
+outline unchanged, 205 nets rerouted). The row, written for rel-3, was
+removed (commit ``1436131``). The flow's timing after the trunk ECO read
+hold -0.8 ps at FF, and the sign-off command read +0.5 ps on the same
+layout.
