@@ -13,27 +13,32 @@ SCONE-SDM specification.
 Every measured figure in this guide names the run that made it. The figures
 of run full-8 are in the run record First full pass, section Run full-8. Run
 base-9 repeats the flow of full-8 on commit ``636a8f5`` from an empty build
-folder (the run record Closure trials, section Run base-9), and the view
-checks, the clock tree report and the port checks below were made on its
-layout.
+folder (the run record Closure trials, section Run base-9).
 
-Run rel-1 is one uninterrupted ``make signoff THREADS=12`` from a clean
-checkout of commit ``f785303`` with an empty build folder and home. The
-sign-off command gave ``SIGNOFF PASS`` for it: setup +21.5 ps at SS_aged,
-hold +4.4 ps at FF, no data pin over the 70 ps slew limit, clock slew, port
-skew, routing, DRC, LVS and IR drop pass. Two of the project's own checks
-miss: the clock trunk wires leave M6 and M7 in places (854.3 um below M6
-outside pin access), and the ``core_clk`` skew is 80.1 ps at SS_aged
-against the plan's aim of 80 ps. The figures below come from rel-1 unless
-a row names another run. The views that you receive are those of rel-1.
+Release 1.0 is run rel-1, one uninterrupted ``make signoff THREADS=12`` from
+a clean checkout of commit ``f785303`` with an empty build folder and home,
+for which the sign-off command gave ``SIGNOFF PASS``. The views that you
+receive are those of rel-1.
 
 The RTL changed after rel-1 (commit ``81c2463``): the record of a completed
 metric packet waiting for its copy has no reset, so it survives both resets
-together. No port, timing arc or view format changed. Its first layout, run
-rel-3, is not signed off (``SIGNOFF FAIL``, 27 checks passed, the trunk ECO
-stopped), so no views of it are handed off. In rel-3 clock slew is at most
-44.0 ps at SS_aged on every clock pin, and clock slew was not measured at
-SS_aged in rel-1.
+together. No port, timing arc or view format changed. Run rel-5 is the
+layout of this RTL, one uninterrupted ``SIGNOFF_ARGS=--record make signoff
+THREADS=12 RUN=rel-5`` from a clean checkout of commit ``f9de4d5`` with an
+empty build folder and home. The figures below come from rel-5 unless a row
+names another run.
+
+The sign-off command gave ``SIGNOFF FAIL`` for rel-5 with 27 checks passed,
+so rel-5 is not signed off and its views are not handed off. The one failed
+item was a stale row of ``signoff/pending`` for the frozen check. The frozen
+check's own items passed, and the command fails a pending row under which
+nothing fails. In rel-5 setup is +14.9 ps at SS_aged and hold +0.5 ps at FF,
+no data pin is over the 70 ps slew limit, and clock slew, port skew,
+routing, DRC, LVS and IR drop pass. The project's own clock slew check found
+no clock pin over 45 ps at any of the four corners (worst 43.1 ps at
+SS_aged). Two of the project's own checks miss: 5.5 um of clock trunk wire
+lies below M6 outside pin access, and the ``core_clk`` skew is 101.2 ps at
+SS_aged against the plan's aim of 80 ps.
 
 Hand-off views
 --------------
@@ -158,20 +163,19 @@ side of it.
 
 Do not time setup with the SS, TT or FF model, nor hold with the SS_aged
 model. The side that a model does not carry differs from the flat block by
-up to 95.0 ps (the
-longest ``s_axis_tready`` delay of the SS model, 407.1 ps against 502.2 ps on
-the flat block, run views-2).
+up to 176.5 ps (the longest ``llr_valid`` delay of the SS model, 664.7 ps
+against 841.2 ps on the flat block, run rel-5).
 
 The SRAM timing in every model rests on the kit's typical-only views of
 ``fakeram_256x64`` and ``fakeram7_64x256`` (0.7 V, 25 °C, 218 ps from clock to
 read data), which the block's constraints derate by 10% in place of the 5%
 used on cells. The SRAM arcs are therefore an estimate at every corner.
 
-The models of run views-2, built from the final layout of base-9, carry the
-port figures below. Each is the worst port of its group, in ps from the edge
-at the block's clock pin, so the block's insertion delay is part of it.
+The models of run rel-5 carry the port figures below. Each is the worst port
+of its group, in ps from the edge at the block's clock pin, so the block's
+insertion delay is part of it.
 
-.. list-table:: Port figures of the models, run views-2
+.. list-table:: Port figures of the models, run rel-5
    :header-rows: 1
 
    * - corner
@@ -181,29 +185,29 @@ at the block's clock pin, so the block's insertion delay is part of it.
      - LLR outputs, clock to output
      - ``err_packet``, clock to output
    * - SS_aged
-     - 243.7 / 159.2
-     - 232.5 / 224.9
-     - 535.8 (longest)
-     - 846.1 (longest)
-     - 711.1 (longest)
+     - 229.1 / 158.3
+     - 85.4 / 306.6
+     - 521.4 (longest)
+     - 898.2 (longest)
+     - 694.5 (longest)
    * - SS
-     - 231.6 / 148.9
-     - 218.2 / 211.3
-     - 363.9 (shortest)
-     - 422.1 (shortest)
-     - 577.0 (shortest)
+     - 218.9 / 148.0
+     - 80.0 / 287.4
+     - 357.6 (shortest)
+     - 487.5 (shortest)
+     - 568.5 (shortest)
    * - TT
-     - 153.5 / 108.2
-     - 136.9 / 169.4
-     - 265.5 (shortest)
-     - 313.3 (shortest)
-     - 428.2 (shortest)
+     - 144.7 / 108.8
+     - 30.3 / 222.3
+     - 257.4 (shortest)
+     - 360.0 (shortest)
+     - 422.0 (shortest)
    * - FF
-     - 109.2 / 89.5
-     - 92.0 / 144.7
-     - 209.2 (shortest)
-     - 250.9 (shortest)
-     - 343.2 (shortest)
+     - 102.3 / 91.1
+     - 6.3 / 186.6
+     - 200.8 (shortest)
+     - 286.7 (shortest)
+     - 337.7 (shortest)
 
 The reset ports carry setup arcs that ``write_timing_model`` derived from
 their 1,000 ps bound without clock latency. These arcs are not corrected, so
@@ -230,7 +234,7 @@ results are recorded in the run record Hand-off views check.
 
    * - check
      - comparison and limit
-     - run views-2
+     - run rel-5
    * - abstract
      - The abstract is read back in OpenROAD with the final database. Its
        size must equal the die, every pin's direction, use, layer and shapes
@@ -260,7 +264,8 @@ shows that the models give them back through Liberty and the derates. The
 checks do not time a top with four instances, do not place or route with the
 abstract, and do not compare the GDS with the abstract. The clock tree arcs,
 output slew tables, pin capacitances and reset arcs of the models are not
-compared. ``make check-views`` is not yet a step of the sign-off script.
+compared. ``make check-views`` runs as the ``views_check`` step of ``make
+signoff``.
 
 Pins
 ----
@@ -320,7 +325,7 @@ M5 as the vertical one. The placer puts horizontal-layer pins on the left and
 right edges, so the west and east pins are on M4 and the north and south pins
 on M5. The Pins table of the SCONE-SDM specification, section Floorplan, gives
 the same sides and layers, and the floorplan check found all 133 signal pins
-on their edges on the placement of the test flow. The script fixes only the
+on their edges on the placement of run rel-5. The script fixes only the
 span of each group and keeps pins at least two tracks apart, so take the exact
 positions from the LEF abstract. The supply pins are described under `Power`_.
 
@@ -400,14 +405,19 @@ in ``CLOCK_REPORT_DB``::
 
     CLOCK_REPORT_DB=build/pnr/4_cts.odb openroad -no_init -exit scripts/clock_report.tcl
 
-The figures below are from the final database of rel-1 with the extracted
-parasitics (``build/pnr/final_clock_report.csv``). rel-1 misses the aim at
-80.1 ps: its earliest register is ``u_lane1.s7_state_metric[66]`` (382.8 ps)
-and its latest ``u_decode.g_region_live[3].shadow_bits[254]`` (462.9 ps).
-Earlier runs had 101.5 ps (base-9, before the balanced tree) and 86.1 ps
-(full-9-eco).
+The figures below are from the final database of rel-5 with the extracted
+parasitics (``build/pnr/final_clock_report.csv``). rel-5 misses the aim at
+101.2 ps: its earliest register is ``u_decode.g_prior_shadow[5].word_q[17]``
+(409.1 ps) and its latest ``u_lane1.s7_state_metric[102]`` (510.3 ps). In
+rel-5's final netlist the latest register hangs on two nested clock slew
+splits below the lane 1 stage 7 gate, the outer one made by the clock tree
+stage and the inner one by the ECO, and the earliest has no split between it
+and its gate. In run rel-3, seven pins behind such nested splits held the
+skew over 80 ps (the run record Clock slew at SS_aged and runs rel-3 to rel-6, section
+Run rel-3). Earlier runs had 101.5 ps (base-9, before the balanced tree) and
+86.1 ps (full-9-eco).
 
-.. list-table:: Clock arrival at the block's clock pins, final layout, run rel-1
+.. list-table:: Clock arrival at the block's clock pins, final layout, run rel-5
    :header-rows: 1
    :widths: 12 10 30 26 12
 
@@ -419,63 +429,63 @@ Earlier runs had 101.5 ps (base-9, before the balanced tree) and 86.1 ps
    * - ``core_clk``
      - SS_aged
      - 11,028 registers
-     - 382.8 / 410.8 / 462.9
-     - 80.1
+     - 409.1 / 449.3 / 510.3
+     - 101.2
    * - ``core_clk``
      - SS_aged
      - 8 SRAM clock pins
-     - 388.7 / 419.4 / 450.7
-     - 62.0
+     - 434.0 / 452.4 / 472.5
+     - 38.5
    * - ``core_clk``
      - SS_aged
      - 11,036 registers and SRAM clock pins
-     - 382.8 / 410.8 / 462.9
-     - 80.1
+     - 409.1 / 449.3 / 510.3
+     - 101.2
    * - ``core_clk``
      - SS_aged
      - 105 clock gates
-     - 232.4 / 310.5 / 343.9
-     - 111.5
+     - 298.3 / 345.6 / 376.4
+     - 78.1
    * - ``core_clk``
      - FF
      - 11,028 registers
-     - 207.3 / 222.6 / 254.8
-     - 47.6
+     - 224.7 / 242.9 / 279.5
+     - 54.8
    * - ``core_clk``
      - FF
      - 8 SRAM clock pins
-     - 199.0 / 228.2 / 249.6
-     - 50.6
+     - 224.1 / 245.8 / 261.0
+     - 36.9
    * - ``core_clk``
      - FF
      - 11,036 registers and SRAM clock pins
-     - 199.0 / 222.6 / 254.8
-     - 55.9
+     - 224.1 / 243.0 / 279.5
+     - 55.4
    * - ``core_clk``
      - FF
      - 105 clock gates
-     - 128.1 / 170.8 / 189.4
-     - 61.4
+     - 161.5 / 189.7 / 204.9
+     - 43.3
    * - ``buf_clk``
      - SS_aged
      - 1,071 registers
-     - 204.1 / 209.0 / 217.4
-     - 13.3
+     - 203.0 / 209.8 / 215.5
+     - 12.4
    * - ``buf_clk``
      - SS_aged
      - 16 clock gates
-     - 109.5 / 109.9 / 110.2
-     - 0.7
+     - 110.0 / 111.4 / 112.9
+     - 2.9
    * - ``buf_clk``
      - FF
      - 1,071 registers
-     - 107.1 / 109.8 / 116.2
-     - 9.1
+     - 106.7 / 110.2 / 116.5
+     - 9.9
    * - ``buf_clk``
      - FF
      - 16 clock gates
-     - 59.1 / 59.1 / 59.2
-     - 0.1
+     - 59.3 / 60.1 / 61.3
+     - 2.0
 
 The sign-off also compares the port registers of each clock with their mean.
 It was open until run full-9-eco, and passes since.
@@ -496,9 +506,9 @@ It was open until run full-9-eco, and passes since.
    * - full-9-eco
      - passes (no port register more than 50 ps from the mean)
      - passes
-   * - rel-1
-     - passes: the farthest of the 62 port registers lies 6.3 ps from the mean
-     - passes: 5.8 ps
+   * - rel-5
+     - passes: the farthest of the 62 port registers lies 10.1 ps from the mean
+     - passes: 9.6 ps
 
 The timing models count the block's clock tree into their arcs, so a top
 timed with them sees the insertion delay of the layout that they were written
@@ -509,39 +519,45 @@ Hold margin
 
 The block meets hold on its own extracted wires at every corner, after the
 8 ps of hold uncertainty in its SDC. The figures below are the sign-off
-command's worst hold slack of the release run, rel-1, over every endpoint of
-the block, and they are the same in the func and shift modes.
+command's worst hold slack of run rel-5 over every endpoint of the block,
+and they are the same in the func and shift modes.
 
-.. list-table:: Worst hold slack inside the block, release run rel-1
+.. list-table:: Worst hold slack inside the block, run rel-5
    :header-rows: 1
 
    * - corner
      - hold slack (ps)
      - path
    * - FF
-     - +4.4
-     - ``u_decode.g_region_live[0].shadow_bits[37]`` to ``live_q[37]/D``
+     - +0.5
+     - ``u_lane1.s5_score_q[86]`` to
+       ``u_lane1.u_class.g_three.class_metric[35]/D``
    * - TT
-     - +9.1
-     - ``u_lane0.s5_score_q[6]`` to ``u_lane0.s4_prior_q[3]/SI``
+     - +6.3
+     - the same path
    * - SS
-     - +16.2
-     - the same path
+     - +14.4
+     - ``u_transpose.g_load[7].east_q[57]`` to
+       ``u_transpose.g_shift[15].plane_q[57]/D``
    * - SS_aged
-     - +17.4
+     - +15.7
      - the same path
+
+The capture clock of the path at FF and TT passes a clock slew split that
+the ECO inserted below the lane 1 stage 6 gate.
 
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone: with both netlists and every SPEF loaded, an ASAP7 top of
 160,000 cells read 4 to 6 ps less hold inside its block, according to the
 sign-off command's notes on closing (section asap7, at 20,000 cells and
-more). This was not measured on ``scone_sdm``. The +4.4 ps at FF is less
-than the upper end of that range, so time the channel top flat at FF with
-this block's netlist and SPEF, and do not add hold uncertainty on the
-block's internal paths beyond the 8 ps that its SDC already carries. A hold
-miss that flat timing finds inside the block cannot be mended from the top,
-because it moves launch and capture alike, and needs an ECO on the block's
-layout.
+more). This was not measured on ``scone_sdm``. The +0.5 ps at FF is below
+the lower end of that range. By the sign-off's hold slack per endpoint in
+rel-5, a loss of 4 ps at FF would take one endpoint of the block below zero,
+and a loss of 6 ps nine endpoints. Time the channel top flat at FF with this
+block's netlist and SPEF, and do not add hold uncertainty on the block's
+internal paths beyond the 8 ps that its SDC already carries. A hold miss that
+flat timing finds inside the block cannot be mended from the top, because it
+moves launch and capture alike, and needs an ECO on the block's layout.
 
 Port budgets
 ------------
@@ -603,24 +619,24 @@ an output to hold beyond it.
      - 500 / 0 ps
      - 50%
 
-.. list-table:: Reference pins of the hand-off SDC, run views-2
+.. list-table:: Reference pins of the hand-off SDC, run rel-5
    :header-rows: 1
 
    * - mode
      - ``core_clk`` ports
      - ``buf_clk`` ports
    * - func
-     - ``u_lane0.u_class.g_three.class_metric[40]$_DFF_P_/CLK``
-     - ``u_ingest.fifo_mem_q[761]$_DFF_P_/CLK``
+     - ``u_transpose.g_shift[6].plane_q[40]$_DFF_P_/CLK``
+     - ``u_ingest.fifo_mem_q[461]$_DFF_P_/CLK``
    * - shift
-     - ``lb_read_address[2]$_SDFF_PP0_/CLK``
-     - ``u_reset.u_stream_hold.g_stage[0].u_flop/CLK``
+     - ``u_packet.accepted_count_q[0]$_SDFFE_PP0P_/CLK``
+     - ``u_ingest.full_match[0]$_DFF_P_/CLK``
 
 The scan ports are gated off in the functional mode, so their budgets there
 only keep them constrained. ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis. On the final netlists of base-9 and of rel-1 none of the 18
+case analysis. On the final netlists of base-9 and of rel-5 none of the 18
 scan and test ports had a timed path in the functional mode at any of the
-four corners (rel-1: the ``port_timing_func_*`` steps of ``make signoff``;
+four corners (rel-5: the ``port_timing_func_*`` steps of ``make signoff``;
 base-9: the run record Own checks on bad inputs, section Scan and test
 ports in functional mode). The reset pins carry no budget against a clock. The block
 bounds the path from each reset pin to its synchronizers to 1,000 ps, without
@@ -734,17 +750,18 @@ output, so a chain of odd length inverts.
      - 1,574
      - keeps
 
-The lengths are from the scan stage's chain report on the placement of the
-test flow at the current RTL, which is that of run full-8. The run records do
-not list the lengths of full-8. Stitching by location can move a flip-flop or
-two between the ``core_clk`` chains from one layout to the next, and the
-order within each chain follows the clock tree. Take the lengths for pattern
-generation from the chain report of the run that made your views, and the
-order of the flip-flops from its netlist. In trial cts-b5 the scan shift
-simulation passed through all eight chains after they were put in order
-(3,000 cycles), and with the balanced tree and the 3 ps hold margin the hold
-buffers inserted after the clock tree fell from base-9's 10,475 to 2,070
-(the run record Closure trials).
+The lengths are from the chain report of run rel-5
+(``build/pnr/scan_chains.txt``), and the scan shift simulation of rel-5
+passed through all eight chains of its final netlist (3,276 cycles).
+Stitching by location can move a flip-flop or two between the ``core_clk``
+chains from one layout to the next, and the order within each chain follows
+the clock tree. Take the lengths for pattern generation from the chain
+report of the run that made your views, and the order of the flip-flops from
+its netlist. In trial cts-b5 the scan shift simulation passed through all
+eight chains after they were put in order (3,000 cycles), and with the
+balanced tree and the 3 ps hold margin the hold buffers inserted after the
+clock tree fell from base-9's 10,475 to 2,070 (the run record Closure
+trials).
 
 To shift, stop both clocks, hold ``core_rst_n`` and ``buf_rst_n`` high, set
 ``test_mode`` and ``scan_en`` to 1, and then run both clocks at 100 MHz.
@@ -767,7 +784,7 @@ Time the shift at the top flat, from the netlist and SPEF, because the models
 carry no shift-mode timing. The hand-off shift SDC holds ``scan_en`` at 1 by
 case analysis, and OpenSTA then passes no clock edge through the clock gates,
 whose test enable is ``scan_en``. Read as it is, the SDC leaves the
-flip-flops behind the clock gates unclocked, and the check of run views-2 found
+flip-flops behind the clock gates unclocked, and the check of run rel-5 found
 20,478 unconstrained endpoints in the shift mode. To time the chains, remove
 the case analysis from ``scan_en`` and set 1 on the ``SE`` pins of the scan
 flip-flops instead, as the block's own flat timing does. With ``scan_en``
@@ -789,25 +806,24 @@ left free, OpenSTA passes the clock through every gate.
      - +8.1
      - base-9
    * - SS_aged
-     - +684.3
-     - +17.4
-     - rel-1
+     - +683.6
+     - +15.7
+     - rel-5
    * - FF
-     - +846.3
-     - +4.4
-     - rel-1
+     - +846.7
+     - +0.5
+     - rel-5
 
 The shift figures recorded for run full-8 (setup +794.7 ps and hold +38.1 ps
 at SS_aged, +909.0 ps and +11.0 ps at FF) cover only the flip-flops outside
-the clock gates, because that timing held ``scan_en`` at 1. In run full-8 the
-scan shift simulation passed through all eight chains of the final netlist.
+the clock gates, because that timing held ``scan_en`` at 1.
 
 Power
 -----
 
 The supply pins are the block's M8 and M9 straps, which the abstract carries
 as ``VDD`` and ``VSS`` pin shapes (7 straps of each net on M8 and 11 on M9 in
-run views-2). M8 and M9 carry nothing but the block's power, and the M5 to M7
+run rel-5). M8 and M9 carry nothing but the block's power, and the M5 to M7
 straps and the M1 and M2 followpins below them are internal.
 
 .. list-table::
@@ -846,24 +862,24 @@ join them too.
      - run
    * - power at the workload (``+test=workload`` on the final netlist with
        its parasitics, TT)
-     - 84.26 mW, about 120 mA at 0.7 V; of it 54.9 mW in the SRAMs (the
+     - 84.35 mW, about 120 mA at 0.7 V; of it 54.9 mW in the SRAMs (the
        kit's estimate) and 8.7 mW in the clock network
-     - rel-1
+     - rel-5
    * - static drop budget per rail
      - 2% of the supply (14 mV at 0.7 V)
      -
    * - block's static drop at the workload, fed at its M9 straps
-     - ``VDD`` 9.25 mV (1.32%) at ``u_lb2.u_mem``, ``VSS`` 7.51 mV (1.07%)
+     - ``VDD`` 9.26 mV (1.32%) at ``u_lb2.u_mem``, ``VSS`` 7.51 mV (1.07%)
        at ``u_lb0.u_mem``
-     - rel-1
+     - rel-5
    * - left for the top's grid, from its supply to the block's M9 straps
-     - ``VDD`` 4.75 mV, ``VSS`` 6.49 mV
-     - rel-1
+     - ``VDD`` 4.74 mV, ``VSS`` 6.49 mV
+     - rel-5
 
 The block's check fed each net at its M9 straps, so the drop that it measured
 runs from the straps to the cells. The drop of the top's grid, from its own
 supply to those straps, adds to it, and the sum must stay within 2% per rail:
-plan the top's grid for at most 4.75 mV on ``VDD`` and 6.49 mV on ``VSS`` at
+plan the top's grid for at most 4.74 mV on ``VDD`` and 6.49 mV on ``VSS`` at
 each instance's straps. The SRAMs' power, and so most of the drop near them,
 rests on the kit's estimate for its fake SRAMs.
 

@@ -374,3 +374,13 @@ named in the last column.
      - not reached
      - 226.53 x 151.74
      - ``slew_run.rst``
+   * - rel-5 (``make signoff`` from a clean clone of ``f9de4d5``, uninterrupted, 12 threads; RTL ``81c2463``)
+     - sign-off verdict: SIGNOFF FAIL, 27 passed, the one failed item a stale pending row (frozen passed); own misses: trunk layers 5.5 um, skew 101.2 ps
+     - +14.9 (sign-off)
+     - 0
+     - +0.5 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 70,581
+     - 226.53 x 151.74, 51.8%
+     - ``slew_run.rst``
