@@ -384,3 +384,13 @@ named in the last column.
      - 70,581
      - 226.53 x 151.74, 51.8%
      - ``slew_run.rst``
+   * - rel-6 (``make signoff`` from a clean clone of ``1436131``, uninterrupted, 12 threads; RTL ``81c2463``)
+     - sign-off verdict: SIGNOFF PASS, 28 passed; own misses: trunk layers 3.2 um, skew 101.2 ps
+     - +14.2 (sign-off)
+     - 0
+     - +4.3 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 70,582
+     - 226.53 x 151.74, 51.8%
+     - ``slew_run.rst``

@@ -274,3 +274,132 @@ outline unchanged, 205 nets rerouted). The row, written for rel-3, was
 removed (commit ``1436131``). The flow's timing after the trunk ECO read
 hold -0.8 ps at FF, and the sign-off command read +0.5 ps on the same
 layout.
+
+Run rel-6
+---------
+
+``SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-6`` in a fresh clone
+of ``1436131`` (rel-5's inputs with the stale pending row removed) with an
+empty build folder and home, uninterrupted. The sign-off command gave
+``SIGNOFF PASS`` with 28 checks passed and 6 not applicable (lock,
+antenna, rebuilt, levels, faults, record), and the run's figures were
+recorded in ``runs/signoff.csv``. Excerpts of its reports are in
+``runs/rel6_excerpts.txt``.
+
+Up to the detailed route rel-6 repeated rel-5 exactly (``6_route.odb`` and
+the route's SPEF byte for byte, but for the SPEF's date). The ECO's first
+round then touched 3,895 nets against rel-5's 3,898, with the same repair
+messages, and the layouts differ from there; why was not found. The ECO
+again counted 59 clock pins over 45 ps and split 17 leaf nets, and its third
+round found nothing left. The trunk ECO left router markers after passes 1
+to 6 (1, 3, 3, 2, 2 and 2), and its seventh pass, which routes only the nets
+of the last markers with nothing blocked, left none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - trunk nets below M6 after it
+     - router markers
+   * - before
+     - 205
+     -
+   * - 1
+     - 84
+     - 1 on 2 nets
+   * - 2
+     - 36
+     - 3 on 5 nets
+   * - 3
+     - 19
+     - 3 on 5 nets
+   * - 4
+     - 9
+     - 2 on 3 nets
+   * - 5
+     - 4
+     - 2 on 3 nets
+   * - 6
+     - 2
+     - 2 on 3 nets
+   * - 7
+     - 1
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rel-5
+     - rel-6
+   * - sign-off verdict
+     - SIGNOFF FAIL, 27 passed (stale pending row)
+     - SIGNOFF PASS, 28 passed
+   * - setup at SS_aged
+     - +14.9 ps
+     - +14.2 ps (``u_lane0.u_class.g_three.class_metric[30]`` to
+       ``u_lane0.s7_state_metric[39]``)
+   * - hold at FF, TT, SS, SS_aged
+     - +0.5, +6.3, +14.4, +15.7 ps
+     - +4.3, +7.7, +12.5, +13.7 ps (FF: ``u_lane1.s5_score_q[398]`` to
+       ``u_lane1.u_class.g_three.class_pass[131]``)
+   * - data slew, worst at SS_aged
+     - 68.5 ps
+     - 69.8 ps (``_75586_/A``)
+   * - clock slew, own check at SS_aged, SS, TT, FF
+     - 43.1, 42.1, 38.4, 38.1 ps
+     - 44.5, 43.3, 39.1, 37.9 ps (worst
+       ``u_decode.g_region_live[3].shadow_bits[146]/CLK``)
+   * - trunk wire below M6, own check
+     - 5.5 um (5 shapes)
+     - 3.2 um (3 shapes on ``clknet_leaf_15_core_clk``,
+       ``clknet_balance_332`` and ``clknet_balance_361``)
+   * - ``core_clk`` skew at SS_aged, own clock report
+     - 101.2 ps
+     - 101.2 ps (aim 80 ps)
+   * - power, IR drop VDD
+     - 84.35 mW, 9.26 mV
+     - 84.35 mW, 9.26 mV (1.32%)
+   * - instances, wire
+     - 70,581, 430,941 um
+     - 70,582, 430,948 um
+
+The trunk ECO took FF hold from +4.3 to +3.7 ps on the flow's timing,
+and the sign-off command read +4.3 ps. Every other own check passed: floorplan
+targets, SLVT (1.01% of 70,590), scan shift through the eight chains of the
+final netlist, flat timing in both modes at SS_aged and FF, the 18 scan and
+test ports in func mode at four corners, the clock slew check at four
+corners and the hand-off views checks.
+
+The same probe as for rel-3 sorted rel-6's 11,028 register clock pins by
+the splits below their clock gate (58 of the tree's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - splits between pin and gate
+     - pins
+     - earliest, mean, latest (ps)
+   * - none
+     - 10,332
+     - 409.4, 448.7, 475.0
+   * - one of the tree's
+     - 386
+     - 449.1, 469.0, 488.4
+   * - two of the tree's
+     - 3
+     - 439.4, 442.3, 448.0
+   * - one of the ECO's
+     - 300
+     - 447.2, 469.8, 487.6
+   * - one of the ECO's under one of the tree's
+     - 7
+     - 496.4, 502.5, 510.6
+
+The seven latest pins hang on ECO splits under ``clkbuf_slew_6`` (lane 0,
+stage 8 gate) and ``clkbuf_slew_13`` (lane 1, stage 7 gate), as in rel-3,
+and without them the skew would read 79.0 ps.
+
+Not checked: the ECO's lack of repeatability from the same routed database
+was not traced, and the trunk ECO's effect on hold is not repaired by any
+stage.

@@ -8,120 +8,86 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Final layout, run rel-1: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
+![Final layout, run rel-6: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
 
-The layout above is the final database of run rel-1, the release run
-(`runs/closing_run.rst`). Flip-flops are coloured by unit (ingest purple,
-packet decoder red, decode green, transpose orange, lane 0 blue, lane 1
-teal, output yellow); logic cells lost their unit names in flat synthesis
-and are not drawn.
+The layout above is the final database of run rel-6, the sign-off run of the
+present RTL (`runs/slew_run.rst`). Flip-flops are coloured by unit (ingest
+purple, packet decoder red, decode green, transpose orange, lane 0 blue,
+lane 1 teal, output yellow); logic cells lost their unit names in flat
+synthesis and are not drawn.
 
 ## Status
 
-**The present RTL is not signed off.** The packet decoder changed after
-release 1.0 (commit `81c2463`, see RTL freeze below), so the layout was built
-again. Run rel-3, one uninterrupted `make signoff THREADS=8` in a fresh clone
-of commit `cec6f68` with an empty build folder and home, gave `SIGNOFF FAIL`
-with 27 checks passed: the trunk ECO's first pass stopped on a router error
-(DRT-1231, a pin of a fixed net without access point), the final database
-was then the filled layout itself, and the sign-off command's `frozen` check
-could not run. Every other check of the sign-off command passed, setup
-+16.0 ps at SS_aged and hold +5.2 ps at FF among them. Two own checks
-missed in rel-3: the clock trunk layers (857.3 um below M6, since the trunk
-ECO did not run) and the clock report's skew aim (`core_clk` 100.6 ps at
-SS_aged against 80 ps). The new clock slew check passed at every corner
-(44.0 ps at SS_aged). The flow after `cec6f68` tries a trunk ECO pass that
-stops so again with that pin's net rerouted, with seven passes in all (in
-a trial on rel-3's filled layout two passes stopped so, and the third routed
-and left 46 of the 212 trunk nets below M6),
-and adds two ECO rounds that repair clock slew and then hold, after a
-layout of the older RTL had left clock pins up to 46.2 ps at SS_aged. No
-clean run has used them yet (`runs/slew_run.rst`). The column rel-3 in the targets table gives that
-run's figures.
+**The block is signed off on the present RTL.** Run rel-6 is one
+uninterrupted `SIGNOFF_ARGS=--record make signoff THREADS=12` in a fresh
+clone of commit `1436131` with an empty build folder and home. The sign-off
+command gave `SIGNOFF PASS` for it (28 checks passed, 6 not applicable), and
+`runs/signoff.csv` holds its figures. The layout carries the packet decoder
+change of commit `81c2463` (see RTL freeze below), the ECO rounds that repair
+clock slew at SS_aged, and the clock trunk ECO after the fill. Short excerpts
+of its reports are in `runs/rel6_excerpts.txt`, and the record of the layout
+runs of this RTL is `runs/slew_run.rst`.
 
-**Release 1.0** is commit `f785303`, built and judged by run rel-1. The
-sign-off command signs the block off: `make signoff` gave `SIGNOFF PASS`
-(28 checks passed, 6 not applicable), and `signoff run
-signoff/scone_sdm.toml --release` on its results gave `SIGNOFF PASS` (28 passed). The
-closure is not complete against the project's own aims: two own checks miss,
-listed below.
+Two of the project's own checks miss in rel-6, and both stand in
+`signoff/pending` under keys without a colon, which the sign-off command does
+not judge:
 
-Run rel-1 is one uninterrupted `make signoff THREADS=12` in a fresh clone of
-commit `f785303` with an empty build folder and home
-(`runs/closing_run.rst`). Commit `f785303` differs from commit `59b541c`,
-whose clean run full-11 came first, only in records, in `runs/signoff.csv`
-(full-11's figures, against which rel-1's passed the record check) and in
-`signoff/pending`. rel-1's figures differ slightly from full-11's (setup
-+21.5 against +21.4 ps, hold +4.4 against +5.2 ps) although the inputs were
-the same. The first stage whose output differs is the repair stage: from
-the same placed database its mirroring step mirrored 19,791 instances in
-full-11 and 19,790 in rel-1, one buffer apart, and the repairs after the
-clock tree again differ by one mirrored buffer, which then reaches the
-detailed router. Two further runs of the repair stage on rel-1's placed
-database gave rel-1's result byte for byte, so why full-11's mirroring
-differed was not found (`runs/closing_run.rst`).
+- Clock trunk layers: 3.2 um of trunk wire on three nets (M3 to M5) stays
+  below M6 outside pin access. The trunk ECO routed 205 trunk nets again in
+  seven passes and left no router marker.
+- Clock report: the `core_clk` skew is 101.2 ps at SS_aged against the aim of
+  80 ps. The seven latest registers hang on clock slew splits of the ECO
+  under splits of the tree's slew repair, and without them the skew would
+  read 79.0 ps (`runs/slew_run.rst`).
 
-**Release 1.1 was not made.** It was to move the clock trunks that run
-below M6 onto M6 and M7 by a metal-only ECO on the layout of release 1.0.
-The flow now has that ECO after the fill (`flow/openroad/trunk_eco.tcl`,
-`runs/trunk_eco.rst`): it routes those trunks again in passes with every
-other wire held as it is, and the sign-off configuration's `[frozen]` table
-has the sign-off command prove that cells, places, fill, netlist, pins and
-outline are those of the filled layout. In run rel-2 it took the trunk wire
-below M6 from 854.3 um on 199 nets (rel-1) to 14.8 um on 13 nets after five
-passes, with 68,844 other wires unchanged and no router marker, so the
-trunk rule is still not met. The sign-off command gave `SIGNOFF PASS` for
-rel-2 (28 passed) with its `frozen` check passing (200 nets rerouted, no
-change to netlist, base layers, pins or outline), setup +24.0 ps at SS_aged
-and hold +4.3 ps at FF, and the own clock report met its skew aim there
-(77.6 ps). rel-2 is also not one uninterrupted run of one
-commit, because the stage was mended while it ran (`runs/trunk_eco.rst`,
-section Run rel-2). Release 1.0 (commit `f785303`) is built by checking that
-commit out and running `make signoff`; its flow has no trunk ECO, and its
-final database is what this flow calls `6_fill.odb`.
+The sign-off command times clock slew at TT only, so its clock slew item
+stands in `signoff/pending` as a `tool:` row, and the own clock slew check
+(`scripts/check_clock_slew.tcl`) times every clock pin against 45 ps at
+SS_aged, SS, TT and FF. It passes in rel-6 (44.5 ps at SS_aged). Every
+other own check passes in rel-6: floorplan targets, SLVT, scan shift through
+all eight chains of the final netlist, flat timing in both modes at SS_aged
+and FF, the 18 scan and test ports in func mode at four corners, and the
+hand-off views checks.
 
-In rel-1 two of the project's own checks missed: the clock trunk layer
-check (854.3 um of trunk wire below M6 outside pin access) and the clock
-report's aim (`core_clk` skew 80.1 ps at SS_aged against 80 ps), each tried
-three times (`runs/closing_run.rst`, section Attempts on the two own
-misses). In rel-2 the clock report meets its aim (77.6 ps), and only the
-trunk layer check misses (14.8 um). It stands in `signoff/pending` under a
-key without a colon, which the sign-off command does not judge. Every other
-own check passes in rel-1 and in rel-2: floorplan targets, SLVT, scan shift
-through all eight chains of the final netlist, flat timing in both modes at
-SS_aged and FF, the 18 scan and test ports in func mode at four corners,
-and the hand-off views checks (in rel-2 run by hand after the resumed run's
-own call had restarted the ECO, `runs/trunk_eco.rst`). The column measured of the targets table
-below is release 1.0's (rel-1), and rel-2's figures are in
-`runs/trunk_eco.rst`.
+The worst hold slack is +4.3 ps at FF. The clock trunk ECO moves clock
+wires after the last hold repair and repairs nothing itself: in rel-6 it
+took FF hold from +4.3 to +3.7 ps on the flow's timing (the sign-off
+command reads +4.3 ps), and in run rel-5 from +0.1 to -0.8 ps (the sign-off
+command read +0.5 ps). The
+integration notes give the margin that a top's flat timing may take from the
+block (section Hold margin).
 
-| target (the specification's) | measured | run | rel-3 (RTL `81c2463`, not signed off) |
-|---|---|---|---|
-| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, rel-1 sign-off | 2.000 |
-| bench runs on the RTL | the bench check passes, 16 of 16 items | rel-1 sign-off, and CI | 16 of 16 items |
-| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, rel-1 sign-off | 0 idle cycles |
-| coverage, 90% of lines and branches | 97.3% and 99.2% | rel-1 sign-off, and CI | 97.3% and 99.2% |
-| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | rel-1 sign-off, and CI | 29 of 30 and 20 of 20 (the same survivor) |
-| metric update gap, at most 900 cycles (interface) | 794 cycles | bench `+test=metric`, rel-1 sign-off | 794 cycles |
-| setup on aged views, func | +21.5 ps at SS_aged (`u_lane0.s5_score_q[81]` to `u_lane0.u_class.g_three.class_metric[38]`); +81.1 ps at SS | rel-1 sign-off and own flat timing | +16.0 ps at SS_aged (`u_lane0.u_class.g_three.class_metric[30]` to `u_lane0.s7_state_metric[39]`); +75.2 ps at SS |
-| setup on aged views, shift | +684.3 ps at SS_aged | rel-1 sign-off and own flat timing with the clock gates open | +683.5 ps at SS_aged |
-| hold on fresh views, both modes | +4.4 ps at FF (`u_decode.g_region_live[0].shadow_bits[37]` to `live_q[37]/D`), +9.1 ps at TT, +16.2 ps at SS, +17.4 ps at SS_aged | rel-1 sign-off | +5.2 ps at FF, +10.5 ps at TT, +12.3 ps at SS, +13.5 ps at SS_aged |
-| slew 70 ps on data nets | met at every corner; worst 62.4 ps at SS_aged (`u_lane0.s4_metric[335]/SI`) | rel-1 sign-off | met; worst 66.8 ps at SS_aged (`_75586_/A`) |
-| slew 45 ps on clock nets | 39.8 ps at TT (`u_decode.g_region_live[4].shadow_bits[1]/CLK`, the sign-off's clock slew item, which times TT only); not measured at SS_aged | rel-1 sign-off | met at every corner: 44.0 ps at SS_aged (`clkbuf_slew_5/A`), 43.0 at SS, 39.4 at TT, 39.6 at FF (own clock slew check); 39.4 ps at TT in the sign-off |
-| port registers' clock within 50 ps of their mean | met: `core_clk` 6.3 ps, `buf_clk` 8.3 ps at SS_aged | rel-1 sign-off | met: `core_clk` 9.8 ps, `buf_clk` 6.4 ps at SS_aged |
-| `core_clk` insertion and skew, registers and SRAMs | 382.8 to 462.9 ps, skew 80.1 ps at SS_aged (aim 80 ps, missed by 0.1 ps); 199.0 to 254.8 ps, skew 55.9 ps at FF | rel-1, `scripts/clock_report.tcl` | 408.3 to 508.9 ps, skew 100.6 ps at SS_aged (aim 80 ps, missed); 224.0 to 277.9 ps, skew 53.9 ps at FF |
-| `buf_clk` insertion and skew | 204.1 to 217.4 ps, skew 13.3 ps at SS_aged; 107.1 to 116.2 ps, skew 9.1 ps at FF | rel-1, clock report | 202.4 to 214.7 ps, skew 12.4 ps at SS_aged; 106.6 to 116.1 ps, skew 9.5 ps at FF |
-| clock trunks on M6 and M7 only | not met: 854.3 um of trunk wire (514 shapes) below M6 outside pin access in rel-1; 14.8 um (26 shapes on 13 nets) after the trunk ECO | rel-1 and rel-2, own check | not met: 857.3 um (554 shapes) below M6, the trunk ECO stopped |
-| routed wire by layer, every net | M2 109,882, M3 173,234, M4 86,701, M5 23,914, M6 23,861, M7 12,289 um; none on M1, M8 or M9 | rel-1 sign-off, from the routed wires of the final database | M2 110,165, M3 174,494, M4 86,398, M5 24,679, M6 22,805, M7 12,194 um |
-| SLVT at most 28% of instances | 0.83% of 69,045 instances | rel-1, own check | 0.99% of 70,589 instances |
-| planned size about 48,000 instances | 51,103 cells synthesized; 69,045 instances in the final layout, of which 2,377 hold buffers and 2,241 clock buffers (and 1,098 tree dummy loads); base-9 had 79,769 with 11,452 hold buffers | rel-1, clock report | 51,079 cells synthesized; 70,581 placed, of which 3,741 hold buffers and 2,285 clock buffers (and 1,134 tree dummy loads) |
-| die 1.5:1 at 52% starting utilization, fixed at freeze (34,300 to 34,374 um2) | 226.53 x 151.74 um (34,374 um2), core 1.500:1, 51.80% | rel-1, own check and sign-off goals | the same outline, 51.80% |
-| detailed routing, DRC, LVS, antennas | 0 router violations; DRC passes (the deck on 74 of 368 windows); LVS passes; antennas not applicable (the kit has no antenna rules) | rel-1 sign-off | 0 router violations; DRC passes; LVS passes |
-| reset and clock-domain crossings | pass | rel-1 sign-off | pass |
-| static IR drop 2% per rail | `VDD` 9.25 mV (1.32%), `VSS` 7.51 mV (1.07%); power 84.26 mW at the workload | rel-1 sign-off | `VDD` 9.26 mV (1.32%), `VSS` 7.51 mV (1.07%); power 84.34 mW |
+**Release 1.0** is commit `f785303`, built and judged by run rel-1: `make
+signoff` and `signoff run signoff/scone_sdm.toml --release` both gave
+`SIGNOFF PASS` (`runs/closing_run.rst`). Its RTL is that before `81c2463`,
+its flow has no trunk ECO, and its final database is what this flow calls
+`6_fill.odb`. It is built by checking that commit out and running `make
+signoff`.
 
-Short excerpts of rel-1's reports (worst paths per mode, the slew summary,
-the layer figures, the clock report) are in `runs/release_excerpts.txt`.
+| target (the specification's) | measured in rel-6 | source |
+|---|---|---|
+| throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, sign-off |
+| bench runs on the RTL | 12 runs, the bench check passes 16 of 16 items | sign-off, and CI |
+| no LLR gap with a region, prior or control packet between segments | 0 idle cycles | bench `+test=config`, sign-off |
+| coverage, 90% of lines and branches | 97.3% and 99.2% | sign-off, and CI |
+| mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | sign-off, and CI |
+| metric update gap, at most 900 cycles (interface) | 794 cycles | bench `+test=metric`, sign-off |
+| setup on aged views, func | +14.2 ps at SS_aged (`u_lane0.u_class.g_three.class_metric[30]` to `u_lane0.s7_state_metric[39]`); +73.3 ps at SS | sign-off and own flat timing |
+| setup on aged views, shift | +683.5 ps at SS_aged | sign-off and own flat timing with the clock gates open |
+| hold on fresh views, both modes | +4.3 ps at FF (`u_lane1.s5_score_q[398]` to `u_lane1.u_class.g_three.class_pass[131]`), +7.7 ps at TT, +12.5 ps at SS, +13.7 ps at SS_aged | sign-off |
+| slew 70 ps on data nets | met at every corner; worst 69.8 ps at SS_aged (`_75586_/A`) | sign-off |
+| slew 45 ps on clock nets | met at every corner: 44.5 ps at SS_aged (`u_decode.g_region_live[3].shadow_bits[146]/CLK`), 43.3 at SS, 39.1 at TT, 37.9 at FF | own clock slew check; the sign-off's item times TT only (39.1 ps) |
+| port registers' clock within 50 ps of their mean | met: `core_clk` 10.6 ps, `buf_clk` 6.6 ps at SS_aged | sign-off |
+| `core_clk` insertion and skew, registers and SRAMs | 409.4 to 510.6 ps, skew 101.2 ps at SS_aged (aim 80 ps, missed); 224.2 to 278.9 ps, skew 54.7 ps at FF | own clock report |
+| `buf_clk` insertion and skew | 202.9 to 215.0 ps, skew 12.1 ps at SS_aged; 106.5 to 116.3 ps, skew 9.7 ps at FF | own clock report |
+| clock trunks on M6 and M7 only | not met: 3.2 um of trunk wire (3 shapes on 3 nets) below M6 outside pin access | own trunk layer check |
+| routed wire by layer, every net | M2 110,021, M3 174,272, M4 86,343, M5 24,171, M6 23,203, M7 12,938 um; none on M1, M8 or M9 | sign-off, from the routed wires of the final database |
+| SLVT at most 28% of instances | 1.01% of 70,590 instances | own check |
+| planned size about 48,000 instances | 51,079 cells synthesized; 70,582 placed, of which 3,738 hold buffers and 2,285 clock buffers (and 1,134 tree dummy loads) | sign-off, own clock report |
+| die 1.5:1 at 52% starting utilization, fixed at freeze (34,300 to 34,374 um2) | 226.53 x 151.74 um (34,374 um2), core 1.500:1, 51.80% | own check and sign-off goals |
+| detailed routing, DRC, LVS, antennas | 0 router violations; DRC passes (the deck on 74 of 368 windows); LVS passes; antennas not applicable (the kit has no antenna rules) | sign-off |
+| reset and clock-domain crossings | pass | sign-off |
+| static IR drop 2% per rail | `VDD` 9.26 mV (1.32%), `VSS` 7.51 mV (1.07%); power 84.35 mW at the workload | sign-off |
 
 What is closed and what is open:
 
@@ -130,14 +96,12 @@ What is closed and what is open:
   mutants and coverage, the latency and four-state tests, the flow from
   synthesis to the hand-off views and their checks, and every check of the
   sign-off command.
-- Open (`signoff/pending`): the sign-off command's `frozen` check in rel-3,
-  because the trunk ECO stopped; the clock trunk wires below M6 (857.3 um in
-  rel-3, 14.8 um in rel-2 on the RTL before `81c2463`); the `core_clk` skew
-  aim (100.6 ps in rel-3, met in rel-2 with 77.6 ps). The sign-off command's
-  clock slew item stands as a `tool:` row, because it times TT only, and the
-  own clock slew check at four corners stands in for it. The causes and
-  the attempts are in `runs/closure_trials.rst`, `runs/trunk_trial.rst`,
-  `runs/trunk_eco.rst` and `runs/slew_run.rst`.
+- Open (`signoff/pending`): the clock trunk wires below M6 (3.2 um in
+  rel-6) and the `core_clk` skew aim (101.2 ps in rel-6), both own checks.
+  The sign-off command's clock slew item stands as a `tool:` row, because it
+  times TT only, and the own clock slew check at four corners stands in for
+  it. The causes and the attempts are in `runs/closure_trials.rst`,
+  `runs/trunk_trial.rst`, `runs/trunk_eco.rst` and `runs/slew_run.rst`.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count). It was tried twice: a
   functional argument and a sweep of 90 core resets around table updates
@@ -149,12 +113,13 @@ What is closed and what is open:
   undefined: the four-state test runs each of its four power-on values, and
   the front unit test starts it at 0. The bench allows at most 12 runs, so
   the stall runs of the metric and reset cases share one run (`+test=stalls
-  +seed=3 +case=metric,reset`). The layout has 70,589 instances in rel-3
-  against a plan of about 48,000. The DRC check ran the deck on 74 of the die's 368 windows. The
-  timing models are corrected to flat timing by the same script that writes
-  them, so their check is partly circular (`runs/views_check.rst`). The
-  views' manifest of rel-1 names the run `unnamed`, because `make signoff`
-  did not pass a run name then.
+  +seed=3 +case=metric,reset`). The layout has 70,590 instances in rel-6
+  against a plan of about 48,000. The clock trunk ECO repairs no hold, and in
+  rel-5 it left +0.5 ps at FF. Data slew at SS_aged is 69.8 ps against 70 ps,
+  and clock slew 44.5 ps against 45 ps, in rel-6. The DRC check ran the
+  deck on 74 of the die's 368 windows. The timing models are corrected to
+  flat timing by the same script that writes them, so their check is partly
+  circular (`runs/views_check.rst`).
 - Shift timing behind the clock gates: the sign-off command's own notes
   (`signoff help closing`, section asap7) say that OpenSTA passes no rising
   edge through an ICG whose enable or test enable is held at 1, so that a
@@ -219,7 +184,7 @@ Make the build folder a link to a cache folder, then run the stages:
 
 `SIGNOFF_ARGS=--record make signoff THREADS=8` also writes the run's figures
 to `runs/signoff.csv`, against which the sign-off command compares later
-runs (run full-11 was made this way, and rel-1 was compared with it).
+runs (it holds the figures of run rel-6).
 
 A stage is rerun only when the content of its inputs changes. The technology
 set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
@@ -269,7 +234,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with the
 floorplan check, `signoff run --early` on the placed database, and the scan
 shift simulation through all eight chains of the placed database, and ends
 with a line `N passed, N failed`. CI runs it through `.ci/run`. On a clean
-clone with an empty HOME it passed 10 of 10 in 1,121 s on commit `eb23545`
+clone with an empty HOME it passed 10 of 10 in 1,057 s on commit `7455441`
+(beside run rel-6 of 12 threads), in 1,121 s on commit `eb23545`
 (beside a trunk ECO trial of 12 threads), in 1,218 s on commit `81c2463`
 (the metric record change, beside two layout runs of 8 threads each), in
 1,034 s on commit `23840ae` (the trunk ECO records, machine otherwise idle
