@@ -15,30 +15,24 @@ of run full-8 are in the run record First full pass, section Run full-8. Run
 base-9 repeats the flow of full-8 on commit ``636a8f5`` from an empty build
 folder (the run record Closure trials, section Run base-9).
 
-Release 1.0 is run rel-1, one uninterrupted ``make signoff THREADS=12`` from
-a clean checkout of commit ``f785303`` with an empty build folder and home,
-for which the sign-off command gave ``SIGNOFF PASS``. The views that you
-receive are those of rel-1.
+The views that you receive are those of run rel-6, one uninterrupted
+``SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-6`` from a clean
+checkout of commit ``1436131`` with an empty build folder and home. The
+sign-off command gave ``SIGNOFF PASS`` for it with 28 checks passed and six
+not applicable (lock, antenna, rebuilt, levels, faults and record). In rel-6
+setup is +14.2 ps at SS_aged and hold +4.3 ps at FF, no data pin is over the
+70 ps slew limit, and port skew, routing, DRC, LVS and IR drop pass. The
+project's own clock slew check found no clock pin over 45 ps at any of the
+four corners (worst 44.5 ps at SS_aged). Two of the project's own checks
+miss: 3.2 um of clock trunk wire in three shapes lies below M6 outside pin
+access, and the ``core_clk`` skew is 101.2 ps at SS_aged against the plan's
+aim of 80 ps. The figures below come from rel-6 unless a row names another
+run.
 
-The RTL changed after rel-1 (commit ``81c2463``): the record of a completed
+The RTL of rel-6 differs from that of release 1.0 (run rel-1, commit
+``f785303``) in one change (commit ``81c2463``): the record of a completed
 metric packet waiting for its copy has no reset, so it survives both resets
-together. No port, timing arc or view format changed. Run rel-5 is the
-layout of this RTL, one uninterrupted ``SIGNOFF_ARGS=--record make signoff
-THREADS=12 RUN=rel-5`` from a clean checkout of commit ``f9de4d5`` with an
-empty build folder and home. The figures below come from rel-5 unless a row
-names another run.
-
-The sign-off command gave ``SIGNOFF FAIL`` for rel-5 with 27 checks passed,
-so rel-5 is not signed off and its views are not handed off. The one failed
-item was a stale row of ``signoff/pending`` for the frozen check. The frozen
-check's own items passed, and the command fails a pending row under which
-nothing fails. In rel-5 setup is +14.9 ps at SS_aged and hold +0.5 ps at FF,
-no data pin is over the 70 ps slew limit, and clock slew, port skew,
-routing, DRC, LVS and IR drop pass. The project's own clock slew check found
-no clock pin over 45 ps at any of the four corners (worst 43.1 ps at
-SS_aged). Two of the project's own checks miss: 5.5 um of clock trunk wire
-lies below M6 outside pin access, and the ``core_clk`` skew is 101.2 ps at
-SS_aged against the plan's aim of 80 ps.
+together. No port, timing arc or view format changed.
 
 Hand-off views
 --------------
@@ -163,19 +157,19 @@ side of it.
 
 Do not time setup with the SS, TT or FF model, nor hold with the SS_aged
 model. The side that a model does not carry differs from the flat block by
-up to 176.5 ps (the longest ``llr_valid`` delay of the SS model, 664.7 ps
-against 841.2 ps on the flat block, run rel-5).
+up to 175.0 ps (the longest ``llr_valid`` delay of the SS model, 664.4 ps
+against 839.4 ps on the flat block, run rel-6).
 
 The SRAM timing in every model rests on the kit's typical-only views of
 ``fakeram_256x64`` and ``fakeram7_64x256`` (0.7 V, 25 °C, 218 ps from clock to
 read data), which the block's constraints derate by 10% in place of the 5%
 used on cells. The SRAM arcs are therefore an estimate at every corner.
 
-The models of run rel-5 carry the port figures below. Each is the worst port
+The models of run rel-6 carry the port figures below. Each is the worst port
 of its group, in ps from the edge at the block's clock pin, so the block's
 insertion delay is part of it.
 
-.. list-table:: Port figures of the models, run rel-5
+.. list-table:: Port figures of the models, run rel-6
    :header-rows: 1
 
    * - corner
@@ -185,29 +179,29 @@ insertion delay is part of it.
      - LLR outputs, clock to output
      - ``err_packet``, clock to output
    * - SS_aged
-     - 229.1 / 158.3
-     - 85.4 / 306.6
-     - 521.4 (longest)
-     - 898.2 (longest)
-     - 694.5 (longest)
+     - 229.8 / 158.4
+     - 86.3 / 306.6
+     - 520.0 (longest)
+     - 896.5 (longest)
+     - 696.4 (longest)
    * - SS
-     - 218.9 / 148.0
-     - 80.0 / 287.4
-     - 357.6 (shortest)
-     - 487.5 (shortest)
-     - 568.5 (shortest)
+     - 219.6 / 147.9
+     - 80.9 / 287.3
+     - 356.1 (shortest)
+     - 487.1 (shortest)
+     - 570.3 (shortest)
    * - TT
-     - 144.7 / 108.8
-     - 30.3 / 222.3
-     - 257.4 (shortest)
-     - 360.0 (shortest)
-     - 422.0 (shortest)
+     - 145.0 / 110.3
+     - 31.0 / 222.4
+     - 256.4 (shortest)
+     - 359.7 (shortest)
+     - 423.4 (shortest)
    * - FF
-     - 102.3 / 91.1
-     - 6.3 / 186.6
-     - 200.8 (shortest)
-     - 286.7 (shortest)
-     - 337.7 (shortest)
+     - 102.3 / 93.0
+     - 6.8 / 186.7
+     - 200.1 (shortest)
+     - 286.5 (shortest)
+     - 338.7 (shortest)
 
 The reset ports carry setup arcs that ``write_timing_model`` derived from
 their 1,000 ps bound without clock latency. These arcs are not corrected, so
@@ -234,7 +228,7 @@ results are recorded in the run record Hand-off views check.
 
    * - check
      - comparison and limit
-     - run rel-5
+     - run rel-6
    * - abstract
      - The abstract is read back in OpenROAD with the final database. Its
        size must equal the die, every pin's direction, use, layer and shapes
@@ -325,7 +319,7 @@ M5 as the vertical one. The placer puts horizontal-layer pins on the left and
 right edges, so the west and east pins are on M4 and the north and south pins
 on M5. The Pins table of the SCONE-SDM specification, section Floorplan, gives
 the same sides and layers, and the floorplan check found all 133 signal pins
-on their edges on the placement of run rel-5. The script fixes only the
+on their edges on the placement of run rel-6. The script fixes only the
 span of each group and keeps pins at least two tracks apart, so take the exact
 positions from the LEF abstract. The supply pins are described under `Power`_.
 
@@ -405,19 +399,22 @@ in ``CLOCK_REPORT_DB``::
 
     CLOCK_REPORT_DB=build/pnr/4_cts.odb openroad -no_init -exit scripts/clock_report.tcl
 
-The figures below are from the final database of rel-5 with the extracted
-parasitics (``build/pnr/final_clock_report.csv``). rel-5 misses the aim at
+The figures below are from the final database of rel-6 with the extracted
+parasitics (``build/pnr/final_clock_report.csv``). rel-6 misses the aim at
 101.2 ps: its earliest register is ``u_decode.g_prior_shadow[5].word_q[17]``
-(409.1 ps) and its latest ``u_lane1.s7_state_metric[102]`` (510.3 ps). In
-rel-5's final netlist the latest register hangs on two nested clock slew
+(409.4 ps) and its latest ``u_lane1.s7_state_metric[102]`` (510.6 ps). In
+rel-6's final netlist the latest register hangs on two nested clock slew
 splits below the lane 1 stage 7 gate, the outer one made by the clock tree
 stage and the inner one by the ECO, and the earliest has no split between it
-and its gate. In run rel-3, seven pins behind such nested splits held the
-skew over 80 ps (the run record Clock slew at SS_aged and runs rel-3 to rel-6, section
-Run rel-3). Earlier runs had 101.5 ps (base-9, before the balanced tree) and
+and its gate. The seven latest register clock pins of rel-6 (496.4 to
+510.6 ps) all hang on such nested splits, below the lane 1 stage 7 gate and
+the lane 0 state stage 8 gate, and without them the skew would be 79.0 ps.
+In run rel-3, seven pins behind such nested splits held the skew over 80 ps
+(the run record Clock slew at SS_aged and runs rel-3 to rel-6, section Run
+rel-3). Earlier runs had 101.5 ps (base-9, before the balanced tree) and
 86.1 ps (full-9-eco).
 
-.. list-table:: Clock arrival at the block's clock pins, final layout, run rel-5
+.. list-table:: Clock arrival at the block's clock pins, final layout, run rel-6
    :header-rows: 1
    :widths: 12 10 30 26 12
 
@@ -429,68 +426,68 @@ Run rel-3). Earlier runs had 101.5 ps (base-9, before the balanced tree) and
    * - ``core_clk``
      - SS_aged
      - 11,028 registers
-     - 409.1 / 449.3 / 510.3
+     - 409.4 / 450.0 / 510.6
      - 101.2
    * - ``core_clk``
      - SS_aged
      - 8 SRAM clock pins
-     - 434.0 / 452.4 / 472.5
-     - 38.5
+     - 434.7 / 453.0 / 473.1
+     - 38.4
    * - ``core_clk``
      - SS_aged
      - 11,036 registers and SRAM clock pins
-     - 409.1 / 449.3 / 510.3
+     - 409.4 / 450.0 / 510.6
      - 101.2
    * - ``core_clk``
      - SS_aged
      - 105 clock gates
-     - 298.3 / 345.6 / 376.4
-     - 78.1
+     - 299.0 / 346.2 / 376.2
+     - 77.2
    * - ``core_clk``
      - FF
      - 11,028 registers
-     - 224.7 / 242.9 / 279.5
-     - 54.8
+     - 224.8 / 243.4 / 278.9
+     - 54.1
    * - ``core_clk``
      - FF
      - 8 SRAM clock pins
-     - 224.1 / 245.8 / 261.0
-     - 36.9
+     - 224.2 / 246.2 / 261.4
+     - 37.2
    * - ``core_clk``
      - FF
      - 11,036 registers and SRAM clock pins
-     - 224.1 / 243.0 / 279.5
-     - 55.4
+     - 224.2 / 243.4 / 278.9
+     - 54.7
    * - ``core_clk``
      - FF
      - 105 clock gates
-     - 161.5 / 189.7 / 204.9
-     - 43.3
+     - 161.9 / 190.0 / 204.8
+     - 42.9
    * - ``buf_clk``
      - SS_aged
      - 1,071 registers
-     - 203.0 / 209.8 / 215.5
-     - 12.4
+     - 202.9 / 209.5 / 215.0
+     - 12.1
    * - ``buf_clk``
      - SS_aged
      - 16 clock gates
-     - 110.0 / 111.4 / 112.9
+     - 109.7 / 111.2 / 112.6
      - 2.9
    * - ``buf_clk``
      - FF
      - 1,071 registers
-     - 106.7 / 110.2 / 116.5
-     - 9.9
+     - 106.5 / 110.1 / 116.3
+     - 9.7
    * - ``buf_clk``
      - FF
      - 16 clock gates
-     - 59.3 / 60.1 / 61.3
-     - 2.0
+     - 59.2 / 60.0 / 61.2
+     - 1.9
 
 The sign-off also compares the port registers of each clock with their mean.
 It was open until run full-9-eco, and passes since.
 
-.. list-table:: Latest port register against the port registers' mean, final layout
+.. list-table:: Port register farthest from the port registers' mean, final layout
    :header-rows: 1
    :widths: 20 50 30
 
@@ -506,9 +503,10 @@ It was open until run full-9-eco, and passes since.
    * - full-9-eco
      - passes (no port register more than 50 ps from the mean)
      - passes
-   * - rel-5
-     - passes: the farthest of the 62 port registers lies 10.1 ps from the mean
-     - passes: 9.6 ps
+   * - rel-6
+     - passes: the farthest of the 62 port registers,
+       ``u_output.read_pointer_q[1]``, lies 10.6 ps before the mean
+     - passes: 10.1 ps
 
 The timing models count the block's clock tree into their arcs, so a top
 timed with them sees the insertion delay of the layout that they were written
@@ -519,41 +517,42 @@ Hold margin
 
 The block meets hold on its own extracted wires at every corner, after the
 8 ps of hold uncertainty in its SDC. The figures below are the sign-off
-command's worst hold slack of run rel-5 over every endpoint of the block,
+command's worst hold slack of run rel-6 over every endpoint of the block,
 and they are the same in the func and shift modes.
 
-.. list-table:: Worst hold slack inside the block, run rel-5
+.. list-table:: Worst hold slack inside the block, run rel-6
    :header-rows: 1
 
    * - corner
      - hold slack (ps)
      - path
    * - FF
-     - +0.5
-     - ``u_lane1.s5_score_q[86]`` to
-       ``u_lane1.u_class.g_three.class_metric[35]/D``
+     - +4.3
+     - ``u_lane1.s5_score_q[398]`` to
+       ``u_lane1.u_class.g_three.class_pass[131]/D``
    * - TT
-     - +6.3
-     - the same path
+     - +7.7
+     - ``u_transpose.g_load[7].east_q[34]`` to
+       ``u_transpose.g_load[5].east_q[57]/SI``
    * - SS
-     - +14.4
-     - ``u_transpose.g_load[7].east_q[57]`` to
-       ``u_transpose.g_shift[15].plane_q[57]/D``
+     - +12.5
+     - ``u_transpose.g_load[7].east_q[2]`` to
+       ``u_transpose.g_shift[15].plane_q[2]/D``
    * - SS_aged
-     - +15.7
+     - +13.7
      - the same path
 
-The capture clock of the path at FF and TT passes a clock slew split that
-the ECO inserted below the lane 1 stage 6 gate.
+The capture clock of the path at FF passes a clock slew split that the ECO
+inserted below the lane 1 stage 6 gate.
 
 Flat timing at a top can read hold inside a block a few ps worse than the
 block alone: with both netlists and every SPEF loaded, an ASAP7 top of
 160,000 cells read 4 to 6 ps less hold inside its block, according to the
 sign-off command's notes on closing (section asap7, at 20,000 cells and
-more). This was not measured on ``scone_sdm``. The +0.5 ps at FF is below
-the lower end of that range. By the sign-off's hold slack per endpoint in
-rel-5, a loss of 4 ps at FF would take one endpoint of the block below zero,
-and a loss of 6 ps nine endpoints. Time the channel top flat at FF with this
+more). This was not measured on ``scone_sdm``. The +4.3 ps at FF lies inside
+that range, just above its lower end. By the sign-off's hold slack per
+endpoint in rel-6, a loss of 4 ps at FF would take no endpoint of the block
+below zero, and a loss of 6 ps nine endpoints. Time the channel top flat at FF with this
 block's netlist and SPEF, and do not add hold uncertainty on the block's
 internal paths beyond the 8 ps that its SDC already carries. A hold miss that
 flat timing finds inside the block cannot be mended from the top, because it
@@ -619,24 +618,24 @@ an output to hold beyond it.
      - 500 / 0 ps
      - 50%
 
-.. list-table:: Reference pins of the hand-off SDC, run rel-5
+.. list-table:: Reference pins of the hand-off SDC, run rel-6
    :header-rows: 1
 
    * - mode
      - ``core_clk`` ports
      - ``buf_clk`` ports
    * - func
-     - ``u_transpose.g_shift[6].plane_q[40]$_DFF_P_/CLK``
-     - ``u_ingest.fifo_mem_q[461]$_DFF_P_/CLK``
+     - ``u_output.body[553]$_DFF_P_/CLK``
+     - ``u_ingest.fifo_mem_q[495]$_DFF_P_/CLK``
    * - shift
      - ``u_packet.accepted_count_q[0]$_SDFFE_PP0P_/CLK``
      - ``u_ingest.full_match[0]$_DFF_P_/CLK``
 
 The scan ports are gated off in the functional mode, so their budgets there
 only keep them constrained. ``scan_en`` and ``test_mode`` are held at 0 by
-case analysis. On the final netlists of base-9 and of rel-5 none of the 18
+case analysis. On the final netlists of base-9 and of rel-6 none of the 18
 scan and test ports had a timed path in the functional mode at any of the
-four corners (rel-5: the ``port_timing_func_*`` steps of ``make signoff``;
+four corners (rel-6: the ``port_timing_func_*`` steps of ``make signoff``;
 base-9: the run record Own checks on bad inputs, section Scan and test
 ports in functional mode). The reset pins carry no budget against a clock. The block
 bounds the path from each reset pin to its synchronizers to 1,000 ps, without
@@ -750,8 +749,8 @@ output, so a chain of odd length inverts.
      - 1,574
      - keeps
 
-The lengths are from the chain report of run rel-5
-(``build/pnr/scan_chains.txt``), and the scan shift simulation of rel-5
+The lengths are from the chain report of run rel-6
+(``build/pnr/scan_chains.txt``), and the scan shift simulation of rel-6
 passed through all eight chains of its final netlist (3,276 cycles).
 Stitching by location can move a flip-flop or two between the ``core_clk``
 chains from one layout to the next, and the order within each chain follows
@@ -784,7 +783,7 @@ Time the shift at the top flat, from the netlist and SPEF, because the models
 carry no shift-mode timing. The hand-off shift SDC holds ``scan_en`` at 1 by
 case analysis, and OpenSTA then passes no clock edge through the clock gates,
 whose test enable is ``scan_en``. Read as it is, the SDC leaves the
-flip-flops behind the clock gates unclocked, and the check of run rel-5 found
+flip-flops behind the clock gates unclocked, and the check of run rel-6 found
 20,478 unconstrained endpoints in the shift mode. To time the chains, remove
 the case analysis from ``scan_en`` and set 1 on the ``SE`` pins of the scan
 flip-flops instead, as the block's own flat timing does. With ``scan_en``
@@ -806,13 +805,13 @@ left free, OpenSTA passes the clock through every gate.
      - +8.1
      - base-9
    * - SS_aged
-     - +683.6
-     - +15.7
-     - rel-5
+     - +683.5
+     - +13.7
+     - rel-6
    * - FF
-     - +846.7
-     - +0.5
-     - rel-5
+     - +846.5
+     - +4.3
+     - rel-6
 
 The shift figures recorded for run full-8 (setup +794.7 ps and hold +38.1 ps
 at SS_aged, +909.0 ps and +11.0 ps at FF) cover only the flip-flops outside
@@ -823,7 +822,7 @@ Power
 
 The supply pins are the block's M8 and M9 straps, which the abstract carries
 as ``VDD`` and ``VSS`` pin shapes (7 straps of each net on M8 and 11 on M9 in
-run rel-5). M8 and M9 carry nothing but the block's power, and the M5 to M7
+run rel-6). M8 and M9 carry nothing but the block's power, and the M5 to M7
 straps and the M1 and M2 followpins below them are internal.
 
 .. list-table::
@@ -864,17 +863,17 @@ join them too.
        its parasitics, TT)
      - 84.35 mW, about 120 mA at 0.7 V; of it 54.9 mW in the SRAMs (the
        kit's estimate) and 8.7 mW in the clock network
-     - rel-5
+     - rel-6
    * - static drop budget per rail
      - 2% of the supply (14 mV at 0.7 V)
      -
    * - block's static drop at the workload, fed at its M9 straps
      - ``VDD`` 9.26 mV (1.32%) at ``u_lb2.u_mem``, ``VSS`` 7.51 mV (1.07%)
        at ``u_lb0.u_mem``
-     - rel-5
+     - rel-6
    * - left for the top's grid, from its supply to the block's M9 straps
      - ``VDD`` 4.74 mV, ``VSS`` 6.49 mV
-     - rel-5
+     - rel-6
 
 The block's check fed each net at its M9 straps, so the drop that it measured
 runs from the straps to the cells. The drop of the top's grid, from its own

@@ -400,6 +400,10 @@ The seven latest pins hang on ECO splits under ``clkbuf_slew_6`` (lane 0,
 stage 8 gate) and ``clkbuf_slew_13`` (lane 1, stage 7 gate), as in rel-3,
 and without them the skew would read 79.0 ps.
 
+``signoff run signoff/scone_sdm.toml --release`` on rel-6's results in its
+clone, against the figures that rel-6 recorded, gave ``SIGNOFF PASS`` with
+29 passed (record among them).
+
 Not checked: the ECO's lack of repeatability from the same routed database
 was not traced, and the trunk ECO's effect on hold is not repaired by any
 stage.

@@ -22,7 +22,9 @@ synthesis and are not drawn.
 uninterrupted `SIGNOFF_ARGS=--record make signoff THREADS=12` in a fresh
 clone of commit `1436131` with an empty build folder and home. The sign-off
 command gave `SIGNOFF PASS` for it (28 checks passed, 6 not applicable), and
-`runs/signoff.csv` holds its figures. The layout carries the packet decoder
+`runs/signoff.csv` holds its figures. `signoff run signoff/scone_sdm.toml
+--release` on rel-6's results, against those figures, also gave `SIGNOFF
+PASS` (29 passed). The layout carries the packet decoder
 change of commit `81c2463` (see RTL freeze below), the ECO rounds that repair
 clock slew at SS_aged, and the clock trunk ECO after the fill. Short excerpts
 of its reports are in `runs/rel6_excerpts.txt`, and the record of the layout
