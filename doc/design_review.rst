@@ -176,6 +176,30 @@ the run records in ``runs/`` (run ``function`` is in
      - ``+test=reset_pending`` (a metric update, then region, prior and
        control updates, each waiting at both resets together, core first
        and stream first 2 ns apart) fails before the change and passes
-       after; the four-state test runs each power-on value of the record
+       after. Row 16 replaces this fix.
+   * - 16
+     - With the record of row 15 left without a reset, its power-on value
+       is unknown and every core reset loads the job queue and the buffer
+       pair states from it. In the four-state test from unknown state,
+       ``s_axis_tready``, ``llr_valid``, ``llr_last`` and ``err_packet``
+       stay unknown after the power-on reset (31,826 of 31,973 edges), and
+       the test passed only with the record forced. At the pins both resets
+       together on a running block look like a power-on, so a record that
+       power-on defines cannot also be kept through both resets together. A
+       change after the RTL freeze, with that failing test as its reason.
+     - high
+     - The power-on level clears the record, and a core reset in the same
+       cycle loads the queue and pair states as if it were clear. The
+       interface defines both resets together as a power-on that loses a
+       metric packet not yet copied in full, gives the separation at which
+       two resets act each alone (twelve ``core_clk`` periods plus six
+       ``buf_clk`` periods), and asks the host to send such a packet again.
+     - Four-state test from unknown state with nothing forced fails before
+       the change and passes after. ``+test=reset_pending`` (both resets at
+       once and 2 ns apart lose the packet, 22 ns apart keep it) fails
+       before the change and passes after. The front unit test checks the
+       power-on level against the pins and fails on a reset unit that
+       raises it for either reset alone. Run power-record in
+       ``runs/function_run.rst``
 
 No requirement was eased.

@@ -679,7 +679,13 @@ and released in either order.
      - undefined, so load the region, prior and metric tables and the
        control word before the first segment
    * - tables after a later reset
-     - kept, except updates still in the input FIFO at the reset
+     - kept, except updates still in the input FIFO at the reset, and a
+       metric packet not yet copied in full when both resets act together
+   * - two resets acting each alone
+     - the later asserted at least twelve ``core_clk`` periods plus six
+       ``buf_clk`` periods (22 ns) after the earlier is released; within
+       three ``core_clk`` periods, or overlapping, they act together as a
+       power-on
 
 A shorter pulse on a running block is still acted upon in full. What each
 reset does to the streams, the FIFOs and the tables is listed in the SCONE-SDM

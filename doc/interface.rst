@@ -418,9 +418,19 @@ reset flip-flops see is acted upon, however short.
        the assertion comes just before the first), until released
      - no pulse for the dropped packet
 
-Both resets together do what each does alone. The tables are kept, updates
-written into their shadows are applied, a completed metric packet is copied
-after the release, and the input FIFO pointers are cleared as well.
+Both resets together act as a power-on reset. They do what each does alone,
+except that a completed metric packet not yet copied in full is lost: its
+copy does not run, or stops where it was, and the metric tables keep the
+rows that they held, old and new, until a metric packet is sent again. The
+other tables are kept, updates written into their shadows are applied, and
+the input FIFO pointers are cleared as well. Two resets act together when
+they overlap, or when the later is asserted no more than three ``core_clk``
+periods after the earlier is released. They act each alone when the later
+is asserted at least twelve ``core_clk`` periods plus six ``buf_clk`` periods
+(22 ns at the rated frequencies) after the earlier is released, and a completed metric packet is then copied
+before the next segment, as each reset alone does. Between the two they
+act either way. A host that resets the block with a metric packet sent
+and not known to be copied sends that packet again after the release.
 
 No transfer completes on ``s_axis`` while the stream side is in reset, nor on
 the LLR port while the core is in reset. A core reset reaches the stream side
@@ -435,10 +445,8 @@ before a reset is read after it.
 The minimum length of each reset is the longer of six ``buf_clk`` and ten
 ``core_clk`` periods, 10 ns at the rated frequencies. At power-on both resets
 must be asserted together for at least that long, with both clocks running, because the input FIFO pointers are
-cleared only while both are asserted. After power-on the block may run one
-copy of undefined segment buffer contents into the metric tables before the
-first segment, and a metric packet sent then waits for that copy. A pulse
-shorter than the minimum on a running block is still acted upon in full.
+cleared only while both are asserted. A pulse shorter than the minimum on a
+running block is still acted upon in full.
 After the release:
 
 - ``s_axis_tready`` rises within twelve ``buf_clk`` edges after the

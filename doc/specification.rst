@@ -168,12 +168,12 @@ it. At the head of the queue the transpose waits until stages 0 to 3 hold no
 valid pair, then reads the buffer eight words from each half at a time into
 its load bank and writes row ``r`` from the west half and row ``r + 32`` from
 the east half into the A and B memories of both lanes. The copy takes 260
-cycles. A record of the staged packet has no reset, so it survives either
-reset or both, and an interrupted copy starts again from its first row after
-the release. A metric update is therefore applied whole or not at all. The
-record's power-on value is undefined, so one copy of undefined buffer contents
-may reach the metric tables, which are undefined until loaded, before the
-first segment.
+cycles. A record of the staged packet survives either reset alone, and an
+interrupted copy starts again from its first row after the release. The
+power-on level, which the core side raises while it sees both resets at once,
+clears the record, so a metric packet not yet copied in full is lost when
+both resets act together and the metric tables keep the rows that they held.
+Every output is therefore defined after a power-on reset.
 
 Resets
 ------

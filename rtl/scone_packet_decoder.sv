@@ -79,6 +79,7 @@ module scone_packet_decoder (
   logic [1:0]  job_pair_q;
   logic        record_valid_q;
   logic        record_pair_q;
+  logic        record_kept;
 
   // Table updates
   logic [2:0]  pending_q;
@@ -233,9 +234,13 @@ module scone_packet_decoder (
     end
   end
 
+  // A core reset keeps the recorded metric packet in use unless the power-on level
+  // clears the record in the same cycle.
+  assign record_kept = record_valid_q && !power_reset_core;
+
   always_ff @(posedge clk) begin
     if (core_reset_q) begin
-      next_buffer_q <= record_valid_q ? !record_pair_q : 1'b0;
+      next_buffer_q <= record_kept ? !record_pair_q : 1'b0;
     end else if (start_packet && (is_segment || is_metric)) begin
       buffer_q <= allocate_buffer;
       next_buffer_q <= !allocate_buffer;
@@ -265,7 +270,7 @@ module scone_packet_decoder (
 
     always_ff @(posedge clk) begin
       if (core_reset_q) begin
-        if (record_valid_q && record_pair_q == 1'(pair)) begin
+        if (record_kept && record_pair_q == 1'(pair)) begin
           pair_state_q[pair] <= PAIR_QUEUED;
         end else begin
           pair_state_q[pair] <= PAIR_FREE;
@@ -302,7 +307,7 @@ module scone_packet_decoder (
   // Queue jobs in stream order
   always_ff @(posedge clk) begin
     if (core_reset_q) begin
-      job_valid_q <= {1'b0, record_valid_q};
+      job_valid_q <= {1'b0, record_kept};
       job_metric_q <= 2'b01;
       job_pair_q <= {1'b0, record_pair_q};
     end else begin
@@ -330,11 +335,15 @@ module scone_packet_decoder (
   assign job_pair = job_pair_q[0];
 
   // Record the metric packet until its copy is done
-  // The record has no reset, so a copy cut short by either reset or both starts again
-  // from its first row after the release. Its power-on value is undefined, and at worst
-  // one copy of undefined buffer contents reaches metric tables that are not yet loaded.
+  // The record survives either reset alone, so a copy cut short by one starts again from
+  // its first row after the release. The power-on level, raised when the core side sees
+  // both resets at once, clears it, so every output is defined after a power-on reset,
+  // and a metric packet not yet copied in full is then lost (SCONE-SDM interface, Resets).
   always_ff @(posedge clk) begin
-    if (finish_good && packet_metric_q) begin
+    if (power_reset_core) begin
+      record_valid_q <= 1'b0;
+      record_pair_q <= 1'b0;
+    end else if (finish_good && packet_metric_q) begin
       record_valid_q <= 1'b1;
       record_pair_q <= buffer_q;
     end else if (metric_copy_done) begin

@@ -201,3 +201,82 @@ cases are one run (``+test=stalls +seed=3 +case=metric,reset``). On
 14 of 14, bench 16 of 16, lines 97.3% and branches 99.2%, mutants 29 of 30
 and control mutants 20 of 20, with the same survivor as before (the reset
 value of a table's recorded segment count).
+
+Run power-record
+----------------
+
+With the record of run record-fix left without a reset, its power-on value
+is unknown, and every core reset loads the job queue and the buffer pair
+states from it. The four-state test had been changed to force the record to
+each of its four values before the power-on reset. Run from unknown state
+with nothing forced, it fails: ``s_axis_tready``, ``llr_valid``,
+``llr_last`` and ``err_packet`` are unknown from shortly after the release
+to the end. At the pins, both resets together on a running block cannot be
+told from a power-on, so a record that a power-on defines cannot also be
+kept through both resets together.
+
+The power-on level clears the record again, and a core reset in the same
+cycle loads the queue, the pair states and the next buffer as if the record
+were clear (``record_kept``), so no job is queued for a record that is being
+cleared. The interface now defines both resets together as a power-on that
+loses a metric packet not yet copied in full, says that two resets act
+together when they overlap or the later comes within three ``core_clk``
+periods of the earlier release, and each alone when it comes at least twelve
+``core_clk`` plus six ``buf_clk`` periods (22 ns) after it. The separation
+comes from the reset unit: the core hold level stays up for about three
+``buf_clk`` and five ``core_clk`` periods after the core release, and the
+stream level on the core side for about nine ``core_clk`` and four
+``buf_clk`` periods after the stream release.
+
+The four-state test runs once from unknown state. The bench case
+``+test=reset_pending`` now has ten scenarios: a metric packet, or region,
+prior and control updates, waiting behind a held segment at both resets at
+once, at two resets 2 ns apart in either order, and at two resets 22 ns
+apart in either order. Where the resets act together, segment A is sent
+again and must decode with the old metric table, and then the metric packet
+and segment B are sent again. The front unit test excuses a metric packet
+that a power-on level lost, and fails where that level rises while no core
+pulse and no stream pulse are each within 22 ns. A quarter of its chained
+resets now come 22 to 24 ns after the first one's release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - before the change (``17da8c2``)
+     - after
+   * - four-state test from unknown state, nothing forced
+     - FAIL, 31,826 of 31,973 edges with an unknown output, no beat
+       delivered
+     - PASS, 9,449 edges, none unknown, 2,048 beats and 2 segments
+   * - bench ``+test=reset_pending``, metric packet waiting, resets at once
+       or 2 ns apart (scenarios 0 to 2)
+     - BENCH FAIL, "case metric segment 0 beat 0: expected 06b5d35ae8b, got
+       0134525a94b" (segment A sent again decodes with the new table)
+     - BENCH PASS
+   * - the same with resets 22 ns apart, and every scenario with region,
+       prior and control updates
+     - pass
+     - pass
+   * - front unit test, seeds 1 to 3
+     - not run
+     - pass; 8, 8 and 16 power-on levels and 11, 8 and 8 pairs of resets
+       22 ns apart
+   * - front unit test, seed 1, on a reset unit whose power-on level is
+       raised by either reset (``core_hold_q || stream_seen``)
+     - not run
+     - FAIL, "both resets acted together after pulses far enough apart to
+       act alone"
+
+The bench's case numbers count from 0 within the ten scenarios; the earlier
+bench, which expected the metric packet to survive both resets together,
+fails on the new RTL ("case metric segment 1 beat 0: expected 08cd6fd571a,
+got 07c68b8bf39"), as the interface now says it must. The resets of the
+either-way band between three ``core_clk`` periods and 22 ns, partly
+overlapping pulses in the bench, and a copy cut part way are not checked by
+the bench; the front unit test's random resets reach the band and partial
+overlaps, and its check holds there. ``signoff run signoff/scone_sdm.toml
+--only lock,design,bench,coverage,mutants -j 4`` on the new RTL and tests
+gave design 14 of 14, bench 16 of 16 (``reset_pending`` 0.5 to 0.6 s of wall
+time), lines 97.3% and branches 99.2%, mutants 29 of 30 and control mutants
+20 of 20, with the same survivor as before.

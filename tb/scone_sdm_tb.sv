@@ -1333,12 +1333,16 @@ module scone_sdm_tb;
     finish_traffic();
   endtask
 
-  // Completed updates behind a held segment at both resets
-  // The core reset discards the held segment, and the segment sent after the release must
-  // decode with every update (SCONE-SDM interface, Resets). Scenarios 0 to 2 hold a metric
-  // packet and 3 to 5 region, prior and control packets, each with both resets at once, core
-  // first and stream first 2 ns apart. +scenario=N runs one alone.
+  // Completed updates behind a held segment at two resets
+  // The core reset discards the held segment A, and segment B sent after the releases must decode
+  // with every update. Resets at once or 2 ns apart act together and lose a waiting metric packet,
+  // so segment A is sent again and must decode with the old metric table before the packet and
+  // segment B are sent again. Resets twelve core_clk and six buf_clk periods apart act each alone
+  // and keep it (SCONE-SDM interface, Resets). Scenarios 0 to 4 hold a metric packet and 5 to 9
+  // region, prior and control packets. +scenario=N runs one alone.
   int pending_scenario = -1;
+  int pair_first [5] = '{RESET_BOTH, RESET_CORE, RESET_BUF, RESET_CORE, RESET_BUF};
+  bit pair_apart [5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
 
   // The first segment after the first one of a case by which every wanted table has been sent again
   function automatic int segment_after_updates(int index, int wanted);
@@ -1358,29 +1362,51 @@ module scone_sdm_tb;
     return -1;
   endfunction
 
-  // Assert both resets together, or one and then the other 2 ns after its release
-  task automatic pulse_reset_pair(int first);
+  // Queue the updates between segments A and B, and return the last one
+  function automatic int push_updates(int segment_a, int segment_b);
+    int last = -1;
+
+    for (int packet = segment_a + 1; packet < segment_b; packet++) begin
+      if (packet_segment[packet] < 0) begin
+        push_job(JOB_REAL, packet);
+        last = packet;
+      end
+    end
+    return last;
+  endfunction
+
+  // Separate a pair by 2 ns to act together, or by the least time to act each alone
+  function automatic real pair_gap(bit apart);
+    return apart ? 12.0 * core_period + 6.0 * buf_period : 2.0 * core_period;
+  endfunction
+
+  // Assert both resets at once, or one and then the other after the gap
+  task automatic pulse_reset_pair(int first, bit apart);
+    int second = RESET_BOTH ^ first;
+    real released;
+
     if (first == RESET_BOTH) begin
       pulse_reset(RESET_BOTH, reset_minimum);
     end else begin
       pulse_reset(first, reset_minimum);
-      #(2.0 * core_period);
-      pulse_reset(RESET_BOTH ^ first, reset_minimum);
+      released = $realtime;
+      #(pair_gap(apart));
+      clear_of_edges();
+      note($sformatf("%s asserted %0.3f ns after the %s release", reset_name(second), $realtime - released, reset_name(first)));
+      pulse_reset(second, reset_minimum);
     end
   endtask
 
-  function automatic string pair_name(int first);
-    case (first)
-      RESET_CORE: return "core_rst_n, then buf_rst_n 2 ns after its release";
-      RESET_BUF: return "buf_rst_n, then core_rst_n 2 ns after its release";
-      default: return "both resets at once";
-    endcase
+  function automatic string pair_name(int first, bit apart);
+    if (first == RESET_BOTH) return "both resets at once";
+    return $sformatf("%s, then %s %0.1f ns after its release", reset_name(first), reset_name(RESET_BOTH ^ first), pair_gap(apart));
   endfunction
 
-  task automatic reset_pending_run(int index, int wanted, int first);
+  task automatic reset_pending_run(int index, int wanted, int first, bit apart);
     int segment_a = first_segment_packet(index);
     int segment_b = segment_after_updates(index, wanted);
-    int last_update = -1;
+    bit metric_lost = (wanted == 1 << TYPE_METRIC) && !apart;
+    int last_update;
     int delivered;
     int lost;
     int failures_before = failures;
@@ -1389,9 +1415,9 @@ module scone_sdm_tb;
     string label;
 
     if (wanted == 1 << TYPE_METRIC) waiting = "a metric packet";
-    label = $sformatf("%s with %s waiting", pair_name(first), waiting);
+    label = $sformatf("%s with %s waiting", pair_name(first, apart), waiting);
 
-    // The table set and one segment, decoded with llr_ready high
+    // Load the table set and decode one segment
     note({"table set and one segment before ", label});
     ready_percent = 100;
     push_packets(case_first_packet[index], segment_a);
@@ -1402,32 +1428,38 @@ module scone_sdm_tb;
     delivered = delivered_count;
     lost = lost_segments;
     push_job(JOB_REAL, segment_a);
-    for (int packet = segment_a + 1; packet < segment_b; packet++) begin
-      if (packet_segment[packet] < 0) begin
-        push_job(JOB_REAL, packet);
-        last_update = packet;
-      end
-    end
+    last_update = push_updates(segment_a, segment_b);
     wait_real_word(packet_end[last_update]);
     #(400.0 * core_period);
     if (!llr_valid || expected_id.size() != 1 || delivered_count != delivered)
       fail($sformatf("%s: segment A is not the one segment waiting at the LLR port before the reset", label));
 
     note(label);
-    pulse_reset_pair(first);
+    pulse_reset_pair(first, apart);
 
-    // Segment B once the stream is taken again; segment A was discarded by the core reset
+    // Wait for the stream after the releases
     ready_percent = 100;
     while (!s_axis_tready && edges < 64) begin
       @(posedge buf_clk);
       edges++;
     end
     if (!s_axis_tready) fail($sformatf("%s: s_axis_tready did not rise after the release", label));
+
+    // Resend segment A, which must find the old metric table, and then the lost metric packet
+    if (metric_lost) begin
+      note("segment A and the metric packet sent again");
+      push_job(JOB_REAL, segment_a);
+      void'(push_updates(segment_a, segment_b));
+    end
     push_job(JOB_REAL, segment_b);
     wait_delivered();
-    if (delivered_count != delivered + 1 || delivered_segment[delivered] != packet_segment[segment_b])
-      fail($sformatf("%s: %0d segments were delivered after the reset, expected only segment B",
-                     label, delivered_count - delivered));
+
+    // Check what was delivered and discarded after the releases
+    if (delivered_count != delivered + 1 + metric_lost
+        || (metric_lost && delivered_segment[delivered] != packet_segment[segment_a])
+        || delivered_segment[delivered_count - 1] != packet_segment[segment_b])
+      fail($sformatf("%s: %0d segments were delivered after the reset, expected %s", label, delivered_count - delivered,
+                     metric_lost ? "segment A and then segment B" : "only segment B"));
     if (lost_segments != lost + 1)
       fail($sformatf("%s: %0d segments were discarded, expected segment A alone", label, lost_segments - lost));
     if (failures > failures_before)
@@ -1437,16 +1469,17 @@ module scone_sdm_tb;
   task automatic run_reset_pending();
     int metric_case = load_case("metric");
     int config_case = load_case("config");
-    int order [3] = '{RESET_BOTH, RESET_CORE, RESET_BUF};
     int config_tables = (1 << TYPE_REGION) | (1 << TYPE_PRIOR) | (1 << TYPE_CONTROL);
     int value;
 
     if ($value$plusargs("scenario=%d", value)) pending_scenario = value;
     power_on();
-    foreach (order[slot])
-      if (pending_scenario < 0 || pending_scenario == slot) reset_pending_run(metric_case, 1 << TYPE_METRIC, order[slot]);
-    foreach (order[slot])
-      if (pending_scenario < 0 || pending_scenario == 3 + slot) reset_pending_run(config_case, config_tables, order[slot]);
+    foreach (pair_first[slot])
+      if (pending_scenario < 0 || pending_scenario == slot)
+        reset_pending_run(metric_case, 1 << TYPE_METRIC, pair_first[slot], pair_apart[slot]);
+    foreach (pair_first[slot])
+      if (pending_scenario < 0 || pending_scenario == 5 + slot)
+        reset_pending_run(config_case, config_tables, pair_first[slot], pair_apart[slot]);
     finish_traffic();
   endtask
 

@@ -29,29 +29,19 @@ if [ ! -f "$build/xprop.vvp" ]; then
   exit 1
 fi
 
-# Simulate once for each power-on value of the metric record
-# A run passes only with its PASS line, no FAIL line and a zero exit.
-failed=0
-for record in 0 1 2 3; do
-  echo "xprop: simulating with +record=$record"
-  log="$build/run_record$record.log"
-  vvp -n "$build/xprop.vvp" +cases="$repo/tests/cases" +record=$record "$@" | tee "$log"
-  status=${PIPESTATUS[0]}
+# Simulate once from unknown state
+# The run passes only with its PASS line, no FAIL line and a zero exit.
+echo "xprop: simulating from unknown state"
+log="$build/run.log"
+vvp -n "$build/xprop.vvp" +cases="$repo/tests/cases" "$@" | tee "$log"
+status=${PIPESTATUS[0]}
 
-  # Report design assertions without judging them
-  assertions=$(grep -c "^ERROR:" "$log")
-  [ "$assertions" -eq 0 ] || echo "xprop: note, $assertions design assertion messages in $log"
-  if [ "$status" -eq 0 ] && grep -q "^xprop: PASS" "$log" && ! grep -q "^xprop: FAIL" "$log"; then
-    echo "xprop: record $record passed"
-  else
-    echo "xprop: record $record FAILED"
-    failed=$((failed + 1))
-  fi
-done
-
-if [ "$failed" -eq 0 ]; then
-  echo "xprop: PASS, 4 of 4 runs"
+# Report design assertions without judging them
+assertions=$(grep -c "^ERROR:" "$log")
+[ "$assertions" -eq 0 ] || echo "xprop: note, $assertions design assertion messages in $log"
+if [ "$status" -eq 0 ] && grep -q "^xprop: PASS" "$log" && ! grep -q "^xprop: FAIL" "$log"; then
+  echo "xprop: PASS"
   exit 0
 fi
-echo "xprop: FAIL, $failed of 4 runs"
+echo "xprop: FAIL"
 exit 1

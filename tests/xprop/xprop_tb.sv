@@ -112,7 +112,6 @@ module scone_xprop_tb;
   endtask
 
   int segment_header [3];
-  bit [1:0] record_start;
 
   initial begin
     if (!$value$plusargs("cases=%s", case_dir)) begin
@@ -127,21 +126,10 @@ module scone_xprop_tb;
     end
     for (int k = 0; k < 3; k++) segment_header[k] = info[5 + 3 * k];
 
-    // Start the metric record from a known value
-    // The record has no reset, so each value that it can power up with is run in turn.
-    if (!$value$plusargs("record=%d", record_start)) begin
-      $display("xprop: FAIL, no +record=<0 to 3>");
-      $fatal(1, "no record");
-    end
-    force dut.u_packet.record_valid_q = record_start[0];
-    force dut.u_packet.record_pair_q = record_start[1];
-    #0.1;
-    release dut.u_packet.record_valid_q;
-    release dut.u_packet.record_pair_q;
-    $display("xprop: metric record starts with valid %0d, pair %0d", record_start[0], record_start[1]);
+    // Every register and memory starts unknown, and nothing is forced or deposited
+    #1.0;
 
     // power-on reset with both resets together at the minimum length
-    #0.9;
     buf_rst_n = 1'b0;
     core_rst_n = 1'b0;
     #RESET_LENGTH;

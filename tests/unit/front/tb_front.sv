@@ -59,17 +59,6 @@ module tb_front;
   logic core_rst_n = 1'b0;
   logic buf_rst_n = 1'b0;
 
-  // Clear the metric record at power-on
-  // The record has no reset, so it starts as X here. The top-level four-state test runs
-  // each value that it can power up with, so this test starts from an empty record.
-  initial begin
-    force u_packet.record_valid_q = 1'b0;
-    force u_packet.record_pair_q = 1'b0;
-    #1;
-    release u_packet.record_valid_q;
-    release u_packet.record_pair_q;
-  end
-
   // Device under test
   logic        core_reset;
   logic        core_reset_q;
@@ -215,6 +204,7 @@ module tb_front;
   bit     config_complete [MAX_PACKETS];
   bit     metric_whole [MAX_PACKETS];
   bit     metric_copied [MAX_PACKETS];
+  bit     metric_excused [MAX_PACKETS];
 
   // Make a payload word
   // The id and word number sit in bits 47:16. The rest is random and often looks like a
@@ -343,6 +333,7 @@ module tb_front;
       config_complete[id] = 1'b0;
       metric_whole[id] = 1'b0;
       metric_copied[id] = 1'b0;
+      metric_excused[id] = 1'b0;
     end
   end
 
@@ -653,7 +644,18 @@ module tb_front;
   end
 
   // Note each metric packet that the decoder takes whole
-  // Every one of them must be copied, whatever resets come before the copy is done.
+  // Every one of them must be copied unless both resets act together before the copy
+  // is done (SCONE-SDM interface, Resets).
+  always @(posedge core_clk) begin
+    if (power_reset_core === 1'b1) begin
+      for (int id = 0; id < packet_count; id++) begin
+        if (!metric_copied[id]) begin
+          metric_excused[id] = 1'b1;
+        end
+      end
+    end
+  end
+
   always @(posedge core_clk) begin
     integer id;
     if (u_packet.finish_good === 1'b1 && u_packet.packet_metric_q === 1'b1) begin
@@ -689,6 +691,67 @@ module tb_front;
   // Reset events
   integer reset_events = 0;
   longint reset_time [4096];
+
+  // Pin pulses of each reset
+  // A release time of -1 marks a pulse still asserted.
+  longint core_pulse_start [$];
+  longint core_pulse_end [$];
+  longint buf_pulse_start [$];
+  longint buf_pulse_end [$];
+  integer power_levels = 0;
+  integer alone_pairs = 0;
+
+  // Take both resets asserted from time zero as the first pulses
+  initial begin
+    core_pulse_start.push_back(0);
+    core_pulse_end.push_back(-1);
+    buf_pulse_start.push_back(0);
+    buf_pulse_end.push_back(-1);
+  end
+
+  always @(negedge core_rst_n) if ($time > 0) begin
+    core_pulse_start.push_back($time);
+    core_pulse_end.push_back(-1);
+  end
+  always @(posedge core_rst_n) core_pulse_end[core_pulse_end.size() - 1] = $time;
+  always @(negedge buf_rst_n) if ($time > 0) begin
+    buf_pulse_start.push_back($time);
+    buf_pulse_end.push_back(-1);
+  end
+  always @(posedge buf_rst_n) buf_pulse_end[buf_pulse_end.size() - 1] = $time;
+
+  // The later of two pulses that are to act alone is asserted this long after the earlier one's release
+  function automatic longint alone_distance();
+    alone_distance = 12 * 1000 + 6 * 2 * buf_half;
+  endfunction
+
+  // Check that the pins allow both resets to act together
+  // The power-on level may only be raised while a core pulse and a stream pulse are each
+  // asserted or released less than the distance at which two resets act alone. Two such
+  // pulses always overlap or follow each other more closely than that distance.
+  function automatic bit pulses_may_join();
+    bit core_live = 1'b0;
+    bit buf_live = 1'b0;
+    for (int index = 0; index < core_pulse_start.size(); index++) begin
+      if (core_pulse_end[index] < 0 || $time < core_pulse_end[index] + alone_distance()) core_live = 1'b1;
+    end
+    for (int index = 0; index < buf_pulse_start.size(); index++) begin
+      if (buf_pulse_end[index] < 0 || $time < buf_pulse_end[index] + alone_distance()) buf_live = 1'b1;
+    end
+    pulses_may_join = core_live && buf_live;
+  endfunction
+
+  logic power_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (power_reset_core === 1'b1 && power_reset_seen !== 1'b1) begin
+      power_levels = power_levels + 1;
+      if (!pulses_may_join()) begin
+        fail("both resets acted together after pulses far enough apart to act alone");
+      end
+    end
+    power_reset_seen <= power_reset_core;
+  end
 
   task automatic pulse_reset(input integer which, input integer length);
     reset_time[reset_events] = $time;
@@ -808,8 +871,15 @@ module tb_front;
             reset_kind[which] = reset_kind[which] + 1;
             pulse_reset(which, pulse_length());
 
-            // Sometimes hit the release of that reset with a short pulse
-            if (pick(0, 2) == 0) begin
+            // Sometimes assert the other reset just as far after the release as lets both act alone
+            if (which != 2 && pick(0, 3) == 0) begin
+              #(alone_distance() + pick(0, 2000));
+              which = 1 - which;
+              reset_kind[which] = reset_kind[which] + 1;
+              alone_pairs = alone_pairs + 1;
+              pulse_reset(which, pulse_length());
+            end else if (pick(0, 2) == 0) begin
+              // Sometimes hit the release of that reset with a short pulse
               if (which == 1) begin
                 wait (u_reset.stream_hold === 1'b0);
               end else begin
@@ -858,7 +928,8 @@ module tb_front;
       if (packet_type[id] == TYPE_SEGMENT && taken_count[id] > 1) begin
         fail($sformatf("segment %0d taken %0d times", id, taken_count[id]));
       end
-      if (packet_type[id] == TYPE_METRIC && (metric_whole[id] || taken_count[id] > 0) && !metric_copied[id]) begin
+      if (packet_type[id] == TYPE_METRIC && (metric_whole[id] || taken_count[id] > 0) && !metric_copied[id]
+          && !metric_excused[id]) begin
         fail($sformatf("metric packet %0d taken whole but never copied", id));
       end
     end
@@ -867,8 +938,10 @@ module tb_front;
 
     $display("tb_front: %0d table waits, %0d buffer waits, %0d words dropped after core resets, %0d full cycles, %0d resets during a recovery, %0d of them at a release",
              table_waits, buffer_waits, stream_drops, full_cycles, overlapping_resets, chained_resets);
-    if (table_waits == 0 || buffer_waits == 0 || stream_drops == 0 || full_cycles == 0) begin
-      fail("a wait or drop case was never exercised");
+    $display("tb_front: %0d power-on levels, %0d pairs of resets far enough apart to act alone",
+             power_levels, alone_pairs);
+    if (table_waits == 0 || buffer_waits == 0 || stream_drops == 0 || full_cycles == 0 || alone_pairs == 0) begin
+      fail("a wait, drop or reset case was never exercised");
     end
 
     if (errors == 0) begin
