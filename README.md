@@ -111,9 +111,11 @@ What is closed and what is open:
   reaches it but lies outside the functional mode, so it was not adopted
   (`runs/function_run.rst`). The front unit test does not reach three reset
   hazards that need metastability or a window near 1 ns; they were covered
-  by reasoning. The metric record has no reset, so its power-on value is
-  undefined: the four-state test runs each of its four power-on values, and
-  the front unit test starts it at 0. The bench allows at most 12 runs, so
+  by reasoning. Both resets together lose a metric packet not yet copied
+  in full, as the interface says, and the bench does not check a copy cut
+  part way or resets in the band between three `core_clk` periods and 22 ns,
+  where they may act either way (the front unit test's random resets reach
+  that band). The bench allows at most 12 runs, so
   the stall runs of the metric and reset cases share one run (`+test=stalls
   +seed=3 +case=metric,reset`). The layout has 70,590 instances in rel-6
   against a plan of about 48,000. The clock trunk ECO repairs no hold, and in
@@ -150,6 +152,7 @@ full-7 to rel-2 is that of `b4671ce`, and from rel-3 on that of `81c2463`):
 |---|---|---|
 | `b4671ce` | reset unit: the pins reach only two-stage synchronizer chains; the hold levels are set by their own synchronizer, and the acknowledgements and the flush timer are cleared through a further two-stage synchronizer | the reset scheme of the sign-off crossings check in run full-6 (design review, row 14; `runs/function_run.rst`, run reset-fix) |
 | `81c2463` | packet decoder: the record of a completed metric packet waiting for its copy has no reset, so it is kept through either reset or both | a failing case: with both resets at once, or two resets a few ns apart, the record was cleared by the power-on level and later segments were decoded with the old metric table (bench `+test=reset_pending` fails before the change; design review, row 15; `runs/function_run.rst`, run record-fix) |
+| `0553c36` | packet decoder: the power-on level clears the metric record again, and a core reset in the same cycle loads the job queue and pair states as if it were clear; the interface defines both resets together as a power-on that loses a metric packet not yet copied, and the separation at which two resets act each alone | a failing test: from unknown state with nothing forced, the four-state test had `s_axis_tready`, `llr_valid`, `llr_last` and `err_packet` unknown after the power-on reset (31,826 of 31,973 edges), because the record of `81c2463` had no reset (design review, row 16; `runs/function_run.rst`, run power-record) |
 
 ## Layout of the repository
 
