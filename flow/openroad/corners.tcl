@@ -246,8 +246,7 @@ proc repair_hold {} {
 
 # Add a clock buffer that takes over some loads of a net
 # The buffer is placed at the given point and legalized with the rest later.
-# Its input is the net itself, or the given net where it copies the driver.
-proc add_clock_buffer {net loads master x y {input ""}} {
+proc add_clock_buffer {net loads master x y} {
     global site_width
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -263,7 +262,7 @@ proc add_clock_buffer {net loads master x y {input ""}} {
         $iterm disconnect
         $iterm connect $output
     }
-    [$buffer findITerm A] connect [expr {$input eq "" ? $net : $input}]
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     set site [expr {round($site_width * $dbu)}]
     set core [$block getCoreArea]
@@ -318,11 +317,8 @@ proc read_routed_parasitics {spef} {
 # Repair clock slew net by net
 # A net driven from its port gets a buffer at the pin, a clock buffer or
 # clock gate is sized up one step, and a net whose driver is at the largest
-# size has its loads split. Split mode 1 puts each half of the loads behind a
-# new buffer, and mode 2 gives the half farther from a driving buffer to a
-# copy of that buffer on the same input net (a clock gate's loads still go
-# behind two buffers). Mode 0 splits nothing. An empty estimate keeps the
-# parasitics as they are.
+# size has its loads split between two new buffers. An empty estimate keeps
+# the parasitics as they are, and splits can be left out.
 proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0}} {
     global clock_buffer_ladder clock_gate_ladder clock_port_buffer
     set db [ord::get_db]
@@ -352,7 +348,6 @@ proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0
             }
         }
         set resized 0
-        set copied 0
         set split 0
         set buffered 0
         dict for {name net} $nets {
@@ -381,6 +376,8 @@ proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0
             }
 
             # Split the loads in two along the longer side of their box
+            # Both halves get a buffer at their centroid, so the loads of the
+            # net keep the same depth.
             set loads {}
             foreach iterm [$net getITerms] {
                 if {$iterm ne $driver} {
@@ -396,7 +393,6 @@ proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0
             set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
             set loads [lsort -integer -index $axis $loads]
             set half [expr {[llength $loads] / 2}]
-            set groups {}
             foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
                 set x 0.0
                 set y 0.0
@@ -406,33 +402,11 @@ proc repair_clock_slew {rounds {estimate -placement} {split_allowed 1} {margin 0
                     set y [expr {$y + [lindex $item 1]}]
                     lappend pins [lindex $item 2]
                 }
-                lappend groups [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] $pins]
-            }
-
-            # Give the farther half to a copy of a driving buffer
-            if {$split_allowed == 2 && [string match BUF* $master_name]} {
-                set box [$inst getBBox]
-                set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-                set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-                set distances {}
-                foreach group $groups {
-                    lassign $group x y
-                    lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-                }
-                lassign [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]] x y pins
-                add_clock_buffer $net $pins [$inst getMaster] $x $y [[$inst findITerm A] getNet]
-                incr copied
-                continue
-            }
-
-            # Put each half behind a new buffer at its centroid
-            foreach group $groups {
-                lassign $group x y pins
-                add_clock_buffer $net $pins $split_master $x $y
+                add_clock_buffer $net $pins $split_master [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
             }
             incr split
         }
-        log_step "clock slew repair round $round: $resized resized, $copied split by a copy of the driver, $split split below the driver, $buffered port buffers"
+        log_step "clock slew repair round $round: $resized resized, $split split, $buffered port buffers"
     }
     if {$estimate ne ""} {
         estimate_parasitics $estimate

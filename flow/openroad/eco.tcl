@@ -242,24 +242,21 @@ proc eco_repair_round {round} {
     repair_design -slew_margin $slew_margin -cap_margin 10
 
     # Repair the clock nets over the clock slew limit before setup and hold
-    # A driver is sized up, and a leaf net whose buffer is already at the
-    # largest size gives half its loads to a copy of the buffer. In run
-    # full-9 the routed leaf nets left 58 clock pins up to 50.0 ps that
-    # sizing alone could not bring down. Two new buffers below the driver
-    # put their registers a stage behind the rest of the group that the
-    # tree balanced: in run rel-6 the seven latest register clock pins hung
-    # on such splits under the tree's own, and set the core_clk skew at
-    # 101.2 ps at SS_aged. Setup and hold are repaired after the split.
+    # A driver is sized up, and a leaf net whose driver is already at the
+    # largest size is split between two buffers. In run full-9 the routed
+    # leaf nets left 58 clock pins up to 50.0 ps that sizing alone could not
+    # bring down. A split moves the latency of the leaf's registers by a
+    # buffer, so setup and hold are repaired after it.
     # After the first round, drivers are still sized to the margin, but a
     # net is split only where a pin is over the limit itself. In trial e1
     # the third round split three leaf nets for pins of 43 to 45 ps; the
     # new nets were timed without wire (EST-0027), and two scan inputs
     # behind them read 3.7 ps short of hold at FF at sign-off.
     if {$round == 1} {
-        repair_clock_slew 2 "" 2 $clock_slew_repair_margin
+        repair_clock_slew 2 "" 1 $clock_slew_repair_margin
     } else {
         repair_clock_slew 2 "" 0 $clock_slew_repair_margin
-        repair_clock_slew 2 "" 2 0
+        repair_clock_slew 2 "" 1 0
     }
     # Repair setup to a margin
     # The ECO's own route moves wires after the repair: in run full-9-eco
@@ -289,7 +286,7 @@ proc eco_clock_round {round} {
     global clock_slew_repair_margin
     log_step "round $round: clock slew and hold only"
     repair_clock_slew 2 "" 0 $clock_slew_repair_margin
-    repair_clock_slew 2 "" 2 [expr {$round == 4 ? 1.5 : 0}]
+    repair_clock_slew 2 "" 1 [expr {$round == 4 ? 1.5 : 0}]
     log_step "round $round: repairing hold"
     repair_hold
     repair_data_slew 3 7.0
