@@ -332,7 +332,12 @@ log_step [format "mean register latency of core_clk at SS_aged after balancing %
 
 # Grow the chain in two steps
 # One buffer measures a stage's delay, and the rest are added at once, because
-# every timing update on the full design takes about a minute.
+# every timing update on the full design takes about a minute. The first
+# buffer also takes the SRAM's head buffer off the tap net, which can hide its
+# own delay: in run rel-7 it measured under 5 ps on the tap for u_lb1 and
+# u_lb3, which then got 14 and 15 more stages of some 18 ps and arrived at
+# 609 and 626 ps against a target of 420 ps. A stage is therefore taken as
+# at least 15 ps, the floor that the balancing uses for the same buffer.
 proc grow_chains {heads counts master} {
     set block [ord::get_db_block]
     set grown {}
@@ -358,7 +363,7 @@ estimate_parasitics -placement
 set counts {}
 foreach {pin head tap} $sram_heads arrival_before $before {
     set arrival [sram_clock_arrival $pin]
-    set stage [expr {max(5.0, $arrival - $arrival_before)}]
+    set stage [expr {max(15.0, $arrival - $arrival_before)}]
     set count [expr {max(0, min(16, round(($target - $arrival) / $stage)))}]
     log_step [format "%s/clk at %.1f ps, %.1f ps a stage, %d more stages" [[$pin getInst] getName] $arrival $stage $count]
     lappend counts $count
