@@ -34,6 +34,19 @@ The RTL of rel-6 differs from that of release 1.0 (run rel-1, commit
 metric packet waiting for its copy has no reset, so it survives both resets
 together. No port, timing arc or view format changed.
 
+The present RTL (commit ``0553c36``) clears that record at power-on again.
+Both resets together then lose a metric packet not yet copied in full, and
+two resets act each alone when the later is asserted at least twelve
+``core_clk`` periods plus six ``buf_clk`` periods after the earlier is
+released (the Resets table below). No port or timing arc changed. Its
+layout, run rel-7, did not sign off: the ``core_clk`` port register skew is
+61.9 ps at SS_aged against 50 ps, because ``err_packet`` arrives 62 ps before
+the mean of the port registers, and the SRAM clocks of ``u_lb1`` and
+``u_lb3`` arrive up to 227 ps after the register mean. No views of the
+present RTL are handed off until a layout of it signs off. The views and
+figures in this guide are rel-6's, and a top built on them carries the older
+reset behaviour.
+
 Hand-off views
 --------------
 

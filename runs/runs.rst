@@ -394,3 +394,13 @@ named in the last column.
      - 70,582
      - 226.53 x 151.74, 51.8%
      - ``slew_run.rst``
+   * - rel-7 (``make signoff`` from a clean clone of ``1f3faec``, uninterrupted, 12 threads; RTL ``0553c36``)
+     - sign-off verdict: SIGNOFF FAIL, 27 passed, clocks failed (port skew 61.9 ps at SS_aged); own misses: skew 289.4 ps, trunk layers 4.5 um, clock slew check stopped on an unloaded net
+     - +7.7 (sign-off)
+     - 0
+     - +4.4 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 70,295
+     - 226.53 x 151.74, 51.8%
+     - ``slew_run.rst``

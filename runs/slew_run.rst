@@ -1,4 +1,4 @@
-Clock slew at SS_aged and runs rel-3 to rel-6
+Clock slew at SS_aged and runs rel-3 to rel-7
 =============================================
 
 The specification limits clock nets to 45 ps at SS_aged. The sign-off
@@ -407,3 +407,116 @@ clone, against the figures that rel-6 recorded, gave ``SIGNOFF PASS`` with
 Not checked: the ECO's lack of repeatability from the same routed database
 was not traced, and the trunk ECO's effect on hold is not repaired by any
 stage.
+
+Trials on the clock slew split
+------------------------------
+
+A split below a leaf buffer puts its registers one stage, some 19 ps, behind
+the other registers of the clock gate's group, which the tree balanced as a
+whole. In rel-6 the seven latest pins hung on such an ECO split under a split
+of the tree's own slew repair. The trials below gave the farther half of the
+loads to a copy of the leaf buffer on the same input net instead, so that the
+moved registers keep their depth. Each started from rel-6's databases (the RTL
+of ``81c2463``), and the skew is the own clock report's ``core_clk`` figure
+over registers and SRAM clock pins at SS_aged. rel-6 read 60.9 ps on
+``4_cts.odb`` (placement parasitics) and 100.7 ps on ``6_fill.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - copies made by
+     - start, threads
+     - skew at SS_aged
+   * - t1
+     - tree stage and ECO, buffers
+     - ``3_repair.odb``, 8
+     - 156.5 ps on ``4_cts.odb``
+   * - t2
+     - tree stage and ECO, buffers and clock gates
+     - ``3_repair.odb``, 6
+     - 84.9 ps on ``4_cts.odb``
+   * - t4
+     - tree stage and ECO, buffers not driven by a clock gate
+     - ``3_repair.odb`` (placed again at 3 threads), 3
+     - 101.6 ps on ``4_cts.odb``
+   * - t3
+     - ECO only, buffers
+     - ``6_route.odb``, 12
+     - 77.3 ps after ECO round 1, 170.1 ps after round 3
+   * - t5
+     - ECO only, buffers driven by a buffer
+     - ``6_route.odb``, 3
+     - 77.8 ps after ECO round 1, 128.5 ps after round 2
+
+In t1 the tree stage's copies hung a second BUFx16f on clock gate outputs.
+An ICGx3 cannot drive two, so their nets read 46 to 66 ps, and each round
+then split below the gate, which stacked stages on those groups (latest pin
+535.5 ps). Copying the gates as well (t2) kept their slews down but left the
+tree 24 ps worse than rel-6's. t4 copied only buffers driven by a buffer and
+still read 101.6 ps. The ECO-only trial t3 met the aim after its first
+round, in which it copied 18 leaf buffers and left no clock pin over 45 ps.
+The copies had loaded the nets above them, though, and after the ECO's own
+route the second round copied buffers up to the root buffer on the
+``core_clk`` port (147.9 ps at the copy's input, so a port buffer was added)
+and the third split below four clock gates whose outputs read 46 to 75 ps
+with a second BUFx16f on them. The group behind ``g_region_shadow[29]``
+ended 136 ps late. t5 copied only buffers driven by a buffer, so that no
+copy lands on a gate output or the port net. Its first round again met the
+aim, but the copies loaded the first buffer below three gates
+(``clknet_0`` nets at 47 to 48 ps), which the second round could only split
+below, and those groups moved a stage later (latest pin 524.4 ps against
+484.1 ps after round 1). Every variant met the aim only until the copies'
+extra load reached a net whose driver cannot be copied without moving a
+whole group. The copies were therefore taken out of the flow again (commit
+``1f3faec``), and run rel-7 repairs clock slew as rel-6 did. The ECO-only
+copy of t3 is at commit ``29515f5``; t1, t2, t4 and t5 were edits in trial
+clones and are described here only. Not tried: a copy of smaller drive, or
+repairing the tree stage to a slew margin so that the ECO has fewer leaves
+to split.
+
+Run rel-7
+---------
+
+``SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-7`` in a fresh clone
+of ``1f3faec`` (the RTL of ``0553c36``, the flow of rel-6) with an empty build
+folder and home, uninterrupted (22:28 to 01:53). The sign-off command gave
+``SIGNOFF FAIL`` with 27 checks passed: its clocks check failed the
+``core_clk`` port skew at SS_aged (61.9 ps, limit 50 ps) and at SS (57.9 ps),
+both on ``err_packet``, which arrives at 442.4 ps against a port register
+mean of 504.3 ps. Everything else passed: setup +7.7 ps at SS_aged, hold
++4.4 ps at FF, clock slew at TT 37.4 ps, IR drop 9.24 mV (1.32%), power
+84.27 mW, 0 router violations, DRC, LVS, equivalence and the gate-level
+simulation. The figures are in ``runs/rel7_excerpts.txt``; ``runs/signoff.csv``
+still holds rel-6's, since rel-7 did not sign off.
+
+Of the own checks, floorplan targets, SLVT (0.81%), scan shift on the final
+netlist, flat timing, port timing and the views check passed. Four failed:
+
+- Clock report: ``core_clk`` skew 289.4 ps at SS_aged (registers 124.9 ps,
+  SRAM clock pins 247.4 ps). The first buffer of the SRAM clock chains of
+  ``u_lb1`` and ``u_lb3`` took their head buffers off the slow tap net
+  ``delaynet_32_core_clk`` and measured under 5 ps, so the chains got 14 and
+  15 more stages and arrived at 609.3 and 625.6 ps against 420.3 ps on the
+  tree (731.7 ps on the final layout). Commit ``093bbbf`` takes a stage as at
+  least 15 ps; trial t6, the tree stage of rel-7's placed database with it,
+  gave 5 more stages each and arrivals of 441.7 and 439.4 ps (SRAM skew
+  63.3 ps on ``4_cts.odb``). No layout run has that change yet.
+- ``err_packet`` hangs alone on ``clkbuf_2_1__f_core_clk_regs``, a BUFx16f
+  that also drives balancing chains, so the balancing cannot delay its group
+  (361.1 ps after balancing against a target of 416.0 ps). In rel-6 it sat on
+  a leaf buffer of its own. This sets both the port skew miss and the early
+  end of the register skew; no fix was tried.
+- Clock slew at all four corners: the check stops on ``clknet_slew_53``,
+  which has no parasitics. It is the output of ``clkbuf_slew_53``, a tree
+  stage split buffer whose loads were later moved, and it has no load and
+  no wire. The check does not time the other pins when this happens.
+- Clock trunk layers: 4.5 um in five shapes below M6 outside pin access
+  (rel-6: 3.2 um), and ``clknet_slew_53`` again, as a trunk net with neither
+  wires nor guides.
+
+The ECO split seven leaf nets in its first round (rel-6: 17). The register
+skew on ``4_cts.odb`` was 146.4 ps, against 60.9 ps in rel-6, before any ECO
+split, so the layout of the new netlist brought these faults, not the ECO.
+Not done in this run: the trunk ECO's effect on hold was not repaired, and
+no cause was traced for the unloaded split buffer.

@@ -10,54 +10,54 @@ one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 
 ![Final layout, run rel-6: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
 
-The layout above is the final database of run rel-6, the sign-off run of the
-present RTL (`runs/slew_run.rst`). Flip-flops are coloured by unit (ingest
+The layout above is the final database of run rel-6, the last signed-off
+layout, whose RTL is that before `0553c36` (`runs/slew_run.rst`). Flip-flops are coloured by unit (ingest
 purple, packet decoder red, decode green, transpose orange, lane 0 blue,
 lane 1 teal, output yellow); logic cells lost their unit names in flat
 synthesis and are not drawn.
 
 ## Status
 
-**The block is signed off on the present RTL.** Run rel-6 is one
-uninterrupted `SIGNOFF_ARGS=--record make signoff THREADS=12` in a fresh
-clone of commit `1436131` with an empty build folder and home. The sign-off
-command gave `SIGNOFF PASS` for it (28 checks passed, 6 not applicable), and
-`runs/signoff.csv` holds its figures. `signoff run signoff/scone_sdm.toml
---release` on rel-6's results, against those figures, also gave `SIGNOFF
-PASS` (29 passed). The layout carries the packet decoder
-change of commit `81c2463` (see RTL freeze below), the ECO rounds that repair
-clock slew at SS_aged, and the clock trunk ECO after the fill. Short excerpts
-of its reports are in `runs/rel6_excerpts.txt`, and the record of the layout
-runs of this RTL is `runs/slew_run.rst`.
+**The block is not signed off on the present RTL.** The requirements sign a
+block off when one uninterrupted run gives `SIGNOFF PASS` and the project's
+own checks pass. Run rel-7 is the layout of the present RTL (commit
+`0553c36`, see RTL freeze below): one uninterrupted
+`SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-7` in a fresh clone of
+commit `1f3faec` with an empty build folder and home. The sign-off command
+gave `SIGNOFF FAIL` for it, with 27 checks passed and the clocks check failed:
+the `core_clk` port register skew is 61.9 ps at SS_aged and 57.9 ps at SS
+against 50 ps, both on `err_packet`. Three own checks miss in rel-7:
 
-Two of the project's own checks miss in rel-6, and both stand in
-`signoff/pending` under keys without a colon, which the sign-off command does
-not judge:
+- Clock report: the `core_clk` skew is 289.4 ps at SS_aged against the aim of
+  80 ps (registers 124.9 ps, SRAM clock pins 247.4 ps). Two SRAM clock chains
+  got 14 and 15 stages too many, because the first chain buffer hid its own
+  delay; commit `093bbbf` fixes the stage estimate and was checked on the
+  clock tree stage only (trial t6, SRAM skew 63.3 ps). `err_packet` hangs
+  alone on a trunk buffer that the balancing cannot delay. Five ways of
+  keeping a clock slew split from putting its registers a stage behind
+  their group were tried and missed (`runs/slew_run.rst`, Trials on the
+  clock slew split).
+- Clock slew at four corners: the check stopped on an unloaded clock net
+  with no wire, left by a split buffer of the tree stage, so it timed no
+  pin. The sign-off command's TT item read 37.4 ps.
+- Clock trunk layers: 4.5 um in five shapes below M6 outside pin access
+  (rel-6: 3.2 um).
 
-- Clock trunk layers: 3.2 um of trunk wire on three nets (M3 to M5) stays
-  below M6 outside pin access. The trunk ECO routed 205 trunk nets again in
-  seven passes and left no router marker.
-- Clock report: the `core_clk` skew is 101.2 ps at SS_aged against the aim of
-  80 ps. The seven latest registers hang on clock slew splits of the ECO
-  under splits of the tree's slew repair, and without them the skew would
-  read 79.0 ps (`runs/slew_run.rst`).
+These misses, and the port skew items, stand in `signoff/pending`. Setup is
++7.7 ps at SS_aged and hold +4.4 ps at FF in rel-7, and routing, DRC, LVS,
+IR drop (9.24 mV), equivalence, gate-level simulation, scan shift, SLVT
+(0.81%), the floorplan targets and the views check pass. The records are
+`runs/slew_run.rst` (section Run rel-7) and `runs/rel7_excerpts.txt`. The
+next layout run must carry `093bbbf` and a fix for the `err_packet` leaf and
+the unloaded split buffer.
 
-The sign-off command times clock slew at TT only, so its clock slew item
-stands in `signoff/pending` as a `tool:` row, and the own clock slew check
-(`scripts/check_clock_slew.tcl`) times every clock pin against 45 ps at
-SS_aged, SS, TT and FF. It passes in rel-6 (44.5 ps at SS_aged). Every
-other own check passes in rel-6: floorplan targets, SLVT, scan shift through
-all eight chains of the final netlist, flat timing in both modes at SS_aged
-and FF, the 18 scan and test ports in func mode at four corners, and the
-hand-off views checks.
-
-The worst hold slack is +4.3 ps at FF. The clock trunk ECO moves clock
-wires after the last hold repair and repairs nothing itself: in rel-6 it
-took FF hold from +4.3 to +3.7 ps on the flow's timing (the sign-off
-command reads +4.3 ps), and in run rel-5 from +0.1 to -0.8 ps (the sign-off
-command read +0.5 ps). The
-integration notes give the margin that a top's flat timing may take from the
-block (section Hold margin).
+The last signed-off layout is that of run rel-6 (commit `1436131`, RTL of
+`81c2463`): `make signoff` gave `SIGNOFF PASS` with 28 checks passed, and
+`runs/signoff.csv` holds its figures. Its RTL lacks the reset fix of
+`0553c36`, so in a four-state simulation from unknown state its outputs
+stay unknown after the power-on reset. Its own checks missed the clock trunk
+layers (3.2 um) and the skew aim (101.2 ps). The table below, the layout
+picture and the integration notes' figures are rel-6's.
 
 **Release 1.0** is commit `f785303`, built and judged by run rel-1: `make
 signoff` and `signoff run signoff/scone_sdm.toml --release` both gave
@@ -66,7 +66,7 @@ its flow has no trunk ECO, and its final database is what this flow calls
 `6_fill.odb`. It is built by checking that commit out and running `make
 signoff`.
 
-| target (the specification's) | measured in rel-6 | source |
+| target (the specification's) | measured in rel-6 (RTL of `81c2463`) | source |
 |---|---|---|
 | throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, sign-off |
 | bench runs on the RTL | 12 runs, the bench check passes 16 of 16 items | sign-off, and CI |
@@ -95,15 +95,16 @@ What is closed and what is open:
 
 - Closed: the interface and the specification, the reference model and its
   vectors, the RTL of every unit at full size, the top-level testbench,
-  mutants and coverage, the latency and four-state tests, the flow from
-  synthesis to the hand-off views and their checks, and every check of the
-  sign-off command.
-- Open (`signoff/pending`): the clock trunk wires below M6 (3.2 um in
-  rel-6) and the `core_clk` skew aim (101.2 ps in rel-6), both own checks.
-  The sign-off command's clock slew item stands as a `tool:` row, because it
-  times TT only, and the own clock slew check at four corners stands in for
-  it. The causes and the attempts are in `runs/closure_trials.rst`,
-  `runs/trunk_trial.rst`, `runs/trunk_eco.rst` and `runs/slew_run.rst`.
+  mutants and coverage, the latency and four-state tests, and the flow from
+  synthesis to the hand-off views and their checks.
+- Open (`signoff/pending`): the layout of the present RTL (run rel-7) fails
+  the sign-off command's `core_clk` port skew at SS_aged and SS, and misses
+  the own checks of skew (289.4 ps), clock slew (stopped on an unloaded
+  net) and clock trunk layers (4.5 um). The sign-off command's clock slew
+  item stands as a `tool:` row, because it times TT only, and the own clock
+  slew check at four corners stands in for it. The causes and the attempts
+  are in `runs/closure_trials.rst`, `runs/trunk_trial.rst`,
+  `runs/trunk_eco.rst` and `runs/slew_run.rst`.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count). It was tried twice: a
   functional argument and a sweep of 90 core resets around table updates
@@ -239,7 +240,8 @@ lock,design,bench,coverage,mutants`, the flow through placement with the
 floorplan check, `signoff run --early` on the placed database, and the scan
 shift simulation through all eight chains of the placed database, and ends
 with a line `N passed, N failed`. CI runs it through `.ci/run`. On a clean
-clone with an empty HOME it passed 10 of 10 in 1,057 s on commit `7455441`
+clone with an empty HOME it passed 10 of 10 in 983 s on commit `1f3faec`
+(held to 3 of the machine's 15 cores beside run rel-7), in 1,057 s on commit `7455441`
 (beside run rel-6 of 12 threads), in 1,121 s on commit `eb23545`
 (beside a trunk ECO trial of 12 threads), in 1,218 s on commit `81c2463`
 (the metric record change, beside two layout runs of 8 threads each), in
