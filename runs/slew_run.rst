@@ -520,3 +520,9 @@ skew on ``4_cts.odb`` was 146.4 ps, against 60.9 ps in rel-6, before any ECO
 split, so the layout of the new netlist brought these faults, not the ECO.
 Not done in this run: the trunk ECO's effect on hold was not repaired, and
 no cause was traced for the unloaded split buffer.
+
+With the two port skew items added to ``signoff/pending``, ``signoff run
+signoff/scone_sdm.toml --only clocks`` on rel-7's results gave ``OPEN`` for
+the clocks check (18 of 20 items passed, both failures on the pending list).
+Its clock slew items are still ``slew/func/TT`` and ``slew/shift/TT`` only,
+so the ``tool:`` row stays.
