@@ -214,6 +214,33 @@ proc net_driver {net} {
     return NULL
 }
 
+# Stop on a clock buffer that drives nothing
+# A repair that moves a split buffer's loads elsewhere leaves a net without
+# pins and without parasitics, which stopped the clock slew check of run
+# rel-7 at every corner. The tree builder's dummy loads, whose outputs are
+# left open, are not counted.
+proc check_clock_buffer_loads {} {
+    set block [ord::get_db_block]
+    set empty {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            lappend empty [$inst getName]
+        }
+    }
+    if {[llength $empty] > 0} {
+        error "[llength $empty] clock buffers drive nothing: [lrange $empty 0 9]"
+    }
+    log_step "every clock buffer drives a load"
+}
+
 # Take a pin's latency the way the port budgets take the registers' mean
 proc pin_clock_arrival {name} {
     sta::worst_slack_cmd max

@@ -187,6 +187,66 @@ proc add_head_delay {head count master} {
     }
 }
 
+# Give a register on a trunk net a leaf buffer of its own
+# A register whose clock pin shares a net with buffers or clock gates has
+# that net's driver as its group head, which the balancing cannot delay
+# without delaying the whole subtree. In run rel-7 err_packet hung so on a
+# BUFx16f trunk buffer and stayed 62 ps ahead of the other port registers at
+# SS_aged. Such a register gets a buffer at its own pin, which then heads a
+# group of one that the balancing can bring to the target.
+proc isolate_trunk_registers {master} {
+    global site_width
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [expr {round($site_width * $dbu)}]
+    set isolated 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+            continue
+        }
+        set registers {}
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set load_master [$load getMaster]
+            set load_output [$load findITerm Y]
+            if {[string match sram_clkbuf_* [$load getName]]
+                || ($load_output ne "NULL" && [$load_output getNet] eq "NULL")} {
+                continue
+            }
+            if {[$load_master isBlock] || [string match ICG* [$load_master getName]]
+                || [string match BUF* [$load_master getName]]} {
+                set trunk 1
+            } else {
+                lappend registers $iterm
+            }
+        }
+        if {!$trunk} {
+            continue
+        }
+        foreach iterm $registers {
+            set index [incr ::isolate_count]
+            set buffer [odb::dbInst_create $block $master "clkbuf_isolate_$index"]
+            set output [odb::dbNet_create $block "clknet_isolate_$index"]
+            $output setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $output
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set location [[$iterm getInst] getLocation]
+            set x [lindex $location 0]
+            $buffer setLocation [expr {$x - $x % $site}] [lindex $location 1]
+            $buffer setPlacementStatus PLACED
+            log_step "[[$iterm getInst] getName] hangs on trunk net [$net getName]: leaf buffer clkbuf_isolate_$index"
+            incr isolated
+        }
+    }
+    log_step "$isolated registers on trunk nets given a leaf buffer"
+}
+
 proc group_means {groups} {
     set means {}
     dict for {head values} $groups {
@@ -321,8 +381,9 @@ foreach {pin net_name} $sram_clock_pins {
 # balancing, came out 40 to 50 ps after the target on 4_cts.odb. The groups
 # are balanced once the tap buffers are connected, and the SRAM chains are
 # grown to the mean latency after that.
-estimate_parasitics -placement
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+isolate_trunk_registers $balance_master
+estimate_parasitics -placement
 foreach clock {core_clk buf_clk} {
     balance_clock_groups $clock SS_aged $balance_master
 }
@@ -332,21 +393,25 @@ log_step [format "mean register latency of core_clk at SS_aged after balancing %
 
 # Grow the chain in two steps
 # One buffer measures a stage's delay, and the rest are added at once, because
-# every timing update on the full design takes about a minute. The first
-# buffer also takes the SRAM's head buffer off the tap net, which can hide its
-# own delay: in run rel-7 it measured under 5 ps on the tap for u_lb1 and
-# u_lb3, which then got 14 and 15 more stages of some 18 ps and arrived at
-# 609 and 626 ps against a target of 420 ps. A stage is therefore taken as
-# at least 15 ps, the floor that the balancing uses for the same buffer.
+# every timing update on the full design takes about a minute. Each new
+# buffer goes on the net that drives the chain's head at that moment, which
+# is not the tap net once the slew repair after the balancing has split the
+# tap: in run rel-7 delaynet_32_core_clk was split under the heads of u_lb1
+# and u_lb3, their first chain buffers went back onto the tap net and passed
+# the split buffer by, which left clkbuf_slew_53 with no load and measured a
+# stage as under 5 ps, and the two SRAMs got 14 and 15 more stages of some
+# 18 ps (609 and 626 ps against a target of 416 ps). A stage is also taken
+# as at least 15 ps, the floor that the balancing uses for the same buffer.
 proc grow_chains {heads counts master} {
     set block [ord::get_db_block]
     set grown {}
     foreach {pin head tap} $heads count $counts {
         for {set i 0} {$i < $count} {incr i} {
+            set input [[$head findITerm A] getNet]
             set stage_net [odb::dbNet_create $block "[$head getName]_in"]
             $stage_net setSigType CLOCK
             [$head findITerm A] connect $stage_net
-            set head [add_sram_buffer $pin $master $tap $stage_net [incr ::sram_buffer_count]]
+            set head [add_sram_buffer $pin $master $input $stage_net [incr ::sram_buffer_count]]
         }
         lappend grown $pin $head $tap
     }
@@ -379,6 +444,7 @@ set scan_step order
 source $flow_dir/scan.tcl
 order_scan_chains_by_leaf
 
+check_clock_buffer_loads
 # Save the tree for the repairs
 # The chains were rewired and buffers removed under the live timer, which
 # left the resizer with stale pins (repair_design stopped on signal 11), so

@@ -46,6 +46,7 @@ check_placement -verbose
 connect_supplies
 check_constrained
 
+check_clock_buffer_loads
 estimate_parasitics -placement
 save_stage 4_cts
 write_def $pnr_dir/4_cts.def

@@ -370,6 +370,7 @@ if {[llength $violations] == 0} {
 }
 log_step "round $round: [join $violations {, }]"
 eco_round $round
+check_clock_buffer_loads
 set drc_report $pnr_dir/6_eco_drc.rpt
 save_stage 6_eco
 
