@@ -122,6 +122,8 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/.trunk_eco.sha256 $(PNR_DIR)/6_fill.odb
 	$(call pnr_run,trunk_eco,5)
 	$(call pnr_run,trunk_eco,6)
 	$(call pnr_run,trunk_eco,7)
+	$(call pnr_run,trunk_eco,8)
+	$(call pnr_run,trunk_eco,9)
 	$(call pnr_run,trunk_final)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/stream_gds.py

@@ -76,9 +76,11 @@ set neighbours [lsort -unique $neighbours]
 # Their trunks may then leave a little wire below M6, which the trunk layer
 # check reports.
 # A pass that the router stops on a pin without access point is tried again
-# in the next, so there are seven passes: in trial pn on rel-3's layout two
-# passes stopped so before the first that routed.
-set last_round 7
+# in the next: in trial pn on rel-3's layout two passes stopped so before
+# the first that routed. In run rel-7 passes 5 to 7 still took 13 nets down
+# to 5, two or three a pass, so there are nine passes; a pass with nothing
+# left to route ends at once.
+set last_round 9
 set cleanup [expr {$round == $last_round && [llength $marked_nets] > 0}]
 if {$cleanup} {
     set pending [lsort -unique [lmap net $marked_nets {expr {[dict exists $trunk_names [$net getName]] ? $net : [continue]}}]]

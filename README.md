@@ -207,7 +207,7 @@ set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
 | `route` | `route.tcl` | `6_route.odb` |
 | `eco` | `eco.tcl`, run as rounds 1 to 3, then rounds 4 and 5 that repair only clock slew and hold | `6_eco.odb`, `6_eco.spef` (the routed database again when nothing is left to repair) |
 | `fill` | `fill.tcl` | `6_fill.odb`, `6_fill.spef` (the layout of release 1.0) |
-| `final` | `trunk_eco.tcl` as passes 1 to 7, `trunk_final.tcl`, `scripts/stream_gds.py` | `6_trunk.odb` after each pass, `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final_trunk_eco.rpt` |
+| `final` | `trunk_eco.tcl` as passes 1 to 9, `trunk_final.tcl`, `scripts/stream_gds.py` | `6_trunk.odb` after each pass, `final.odb`, `final.def`, `final.v`, `final.spef`, `final.gds`, `final_trunk_eco.rpt` |
 | `views` | `views.tcl`, `scripts/views_manifest.py` | LEF, Liberty for SS_aged, SS, TT and FF, netlist, SPEF, standalone SDC per mode, GDS, the set-up script and `manifest.csv` |
 | `check-views` | `scripts/check_views.py` | the views read back and compared with the final database and flat timing |
 | `signoff` | `scripts/run_signoff.sh` | own checks and `signoff run signoff/scone_sdm.toml` |
