@@ -255,6 +255,85 @@ proc group_means {groups} {
     return $means
 }
 
+# Bring the leaves under each clock gate to its latest leaf
+# The gate groups are balanced as wholes, so a leaf net that the slew repair
+# split carries its registers a stage behind the rest of its gate: on the
+# tree stage of rel-7's placement the leaves under u_lane1.u_state.u_stage8
+# spread over 49.0 ps at SS_aged. Each leaf buffer under a gate that leads
+# the gate's latest leaf by half a stage or more gets a chain of small
+# buffers in front of it, in up to three rounds sized as in the balancing.
+proc clock_leaf_groups {clock corner} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set gates {}
+    dict for {pin corners} [dict get $latencies $clock] {
+        set head [clock_group_head $pin]
+        if {$head eq "" || ![string match ICG* [[[$head getInst] getMaster] getName]]} {
+            continue
+        }
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf [[$driver getInst] findITerm A]
+        dict set gates $head $leaf [concat [expr {[dict exists $gates $head $leaf] ? [dict get $gates $head $leaf] : {}}] \
+            [sta::time_sta_ui [dict get $corners $corner]]]
+    }
+    return $gates
+}
+
+proc balance_clock_leaves {clock corner master} {
+    set stage 18.0
+    set added 0
+    set targets {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set gates [clock_leaf_groups $clock $corner]
+        set counts {}
+        set spread 0.0
+        dict for {gate leaves} $gates {
+            set means [group_means $leaves]
+            # The target stays the latest leaf of the first round, so that a
+            # leaf that a stage took past it is not chased by the others.
+            if {![dict exists $targets $gate]} {
+                dict set targets $gate [tcl::mathfunc::max {*}[dict values $means]]
+            }
+            set latest [dict get $targets $gate]
+            set spread [expr {max($spread, [tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]])}]
+            dict for {leaf mean} $means {
+                set lead [expr {$latest - $mean}]
+                if {$lead < 0.5 * $stage} {
+                    continue
+                }
+                set count [expr {max(1, min(int($lead / 15.0), round($lead / $stage)))}]
+                dict set counts $leaf [list $count $mean]
+                add_head_delay $leaf $count $master
+                incr added $count
+            }
+        }
+        log_step [format "%s leaves round %d: %d gates, widest leaf spread %.1f ps, %d leaves delayed" \
+            $clock $round [dict size $gates] $spread [dict size $counts]]
+        if {[dict size $counts] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        # Measure the stage on the delayed leaves, as the balancing does
+        set after {}
+        dict for {gate leaves} [clock_leaf_groups $clock $corner] {
+            set after [dict merge $after [group_means $leaves]]
+        }
+        set measured {}
+        dict for {leaf item} $counts {
+            lassign $item count mean
+            if {[dict exists $after $leaf]} {
+                lappend measured [expr {([dict get $after $leaf] - $mean) / $count}]
+            }
+        }
+        if {[llength $measured] > 0} {
+            set stage [expr {max(8.0, [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]])}]
+        }
+    }
+    log_step "$clock: $added delay buffers in front of leaf buffers under clock gates"
+}
+
 proc balance_clock_groups {clock corner master} {
     set groups [clock_groups $clock $corner]
     set means [group_means $groups]
@@ -383,7 +462,15 @@ foreach {pin net_name} $sram_clock_pins {
 # grown to the mean latency after that.
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 isolate_trunk_registers $balance_master
-estimate_parasitics -placement
+# Repair the slew that the tap buffers brought before the balancing, since a
+# split after it moves whole groups a stage later: in trial t8 on rel-7's
+# placement the repair after the balancing split delaynet_32_core_clk under
+# the u_lb1 and u_lb3 taps, and the gate u_ingest.u_head_gate, balanced on
+# that net, ended 45 ps after the target with its 11 registers.
+repair_clock_slew 2
+foreach clock {core_clk buf_clk} {
+    balance_clock_leaves $clock SS_aged $balance_master
+}
 foreach clock {core_clk buf_clk} {
     balance_clock_groups $clock SS_aged $balance_master
 }
@@ -429,7 +516,9 @@ set counts {}
 foreach {pin head tap} $sram_heads arrival_before $before {
     set arrival [sram_clock_arrival $pin]
     set stage [expr {max(15.0, $arrival - $arrival_before)}]
-    set count [expr {max(0, min(16, round(($target - $arrival) / $stage)))}]
+    # At most 24 more stages: with the leaves balanced the target rose to
+    # some 450 ps, and in trial t8 the SRAM tapped at 106.5 ps needed 17.
+    set count [expr {max(0, min(24, round(($target - $arrival) / $stage)))}]
     log_step [format "%s/clk at %.1f ps, %.1f ps a stage, %d more stages" [[$pin getInst] getName] $arrival $stage $count]
     lappend counts $count
 }
