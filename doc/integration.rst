@@ -379,14 +379,14 @@ is the block's limit on clock nets.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block the trunk of each tree runs on M6 and M7. The tree now
-balances the clock gates against each other, as described in the SCONE-SDM
-specification, section Clock tree. Every clock gate, and every leaf buffer of
-ungated registers, heads a group, and a chain of BUFx2 in front of the head
-brings the group's mean latency at SS_aged up to a common target. The target
-is the latest group mean once the latest 1% of registers are set aside. The
-SRAM clock pins are tapped from ungated nets and brought to the mean register
-latency.
+Inside the block the trunk of each tree runs on M6 and M7. The tree
+balances the leaves behind each clock gate, and then the clock gates against
+each other, as described in the SCONE-SDM specification, section Clock tree.
+Every clock gate, and every leaf buffer of ungated registers, heads a group,
+and a chain of BUFx2 in front of the head brings the group's mean latency at
+SS_aged up to a common target. The target is the latest group mean once the
+latest 1% of registers are set aside. The SRAM clock pins are tapped from
+ungated nets and brought to the mean register latency.
 
 Run base-9 was built before this change, and the mean latencies of its clock
 gates ranged from 302 to 417 ps at SS_aged. On base-9's placement the

@@ -403,7 +403,7 @@ Clock tree
 west edge. Each tree has its trunk, every net above the leaf buffers, on M6
 and M7 only. The SRAM clock pins are balanced with the register tree, and the
 slew limit is 45 ps on clock nets. The tree is built in the clock tree stage
-of the flow, which follows placement, in six steps:
+of the flow, which follows placement, in seven steps:
 
 #. The SRAM clock pins are detached, and the tree builder builds both trees
    from BUFx4, BUFx8 and BUFx12 with a BUFx16f root, balancing the levels
@@ -413,18 +413,25 @@ of the flow, which follows placement, in six steps:
    clock gate to at most ICGx3, and a net whose driver is already at the
    largest size has its loads split between two new buffers along the longer
    side of their box, so that all its loads keep the same depth.
-#. The branches are balanced against each other. The tree builder balances
-   the registers behind one clock gate well but leaves the gates up to 115 ps
-   apart. Every clock gate, and every leaf buffer of ungated registers, heads
-   a group, and a chain of BUFx2 in front of the head brings the group's mean
-   latency at SS_aged up to a common target. The target is the latest group
-   mean once the latest 1% of registers are set aside, so that one gate whose
-   registers lie far apart does not delay all the others.
-#. Each SRAM clock pin is tapped from the nearest ungated ``core_clk`` net
-   that arrives at least 20 ps before the mean register latency, through a
-   BUFx12 head (the macro's clock pin loads 25 fF) and a chain of BUFx2 sized
-   to that mean. The balancing chains are never tapped, because a tap there
-   would delay every register of the gate behind it.
+#. Each SRAM clock pin gets a BUFx12 head (the macro's clock pin loads
+   25 fF) on the nearest ungated ``core_clk`` net that arrives at least 20 ps
+   before the mean register latency.
+#. The branches are balanced against each other, with the tap heads in
+   place. A register whose clock pin shares a net with buffers or gates
+   first gets a BUFx2 of its own, so that it heads a group that can be
+   delayed. The slew that the taps added is repaired. The leaves behind each
+   clock gate are then brought to the gate's latest leaf by chains of BUFx2
+   in front of the early leaf buffers, because a split of step 2 puts its
+   registers a stage behind the other leaves of their gate. The tree builder
+   leaves the gates themselves up to 115 ps apart. Every clock gate, and
+   every leaf buffer of ungated registers, heads a group, and a chain of
+   BUFx2 in front of the head brings the group's mean latency at SS_aged up
+   to a common target. The target is the latest group mean once the latest
+   1% of registers are set aside, so that one gate whose registers lie far
+   apart does not delay all the others.
+#. Each SRAM head gets a chain of BUFx2, grown on the net that drives the
+   chain at that moment, that brings its clock pin to the mean register
+   latency.
 #. The scan chains are put in order leaf by leaf (see Test and scan).
 #. The SDC is read again, so the port budgets count from the mean arrival,
    and setup, slew and then hold are repaired.

@@ -526,3 +526,77 @@ signoff/scone_sdm.toml --only clocks`` on rel-7's results gave ``OPEN`` for
 the clocks check (18 of 20 items passed, both failures on the pending list).
 Its clock slew items are still ``slew/func/TT`` and ``slew/shift/TT`` only,
 so the ``tool:`` row stays.
+
+Trials on the tree stage after rel-7
+------------------------------------
+
+Each trial ran the tree and repair stages (``make cts``) of a clone on a copy
+of rel-7's synthesis, technology and placed databases, so that the placement
+is exactly rel-7's, and was judged with ``scripts/clock_report.tcl`` on
+``4_cts.odb`` (placement estimates, SS_aged).
+
+The two SRAM chains that came out 14 and 15 stages too long had a simpler
+cause than a hidden stage delay. The slew repair after the balancing split
+``delaynet_32_core_clk`` under the heads of ``u_lb1`` and ``u_lb3``, but the
+chain growth hung the next buffer on the stored tap net, which passed the
+split buffer by. That left ``clkbuf_slew_53`` with no load (the net on which
+the own clock slew check and the trunk layer check stopped) and measured a
+stage as 5.0 ps. Commit ``ee59394`` grows each chain on the net that drives
+its head at that moment, gives ``err_packet``, which shared a trunk net with
+six buffers, a leaf buffer of its own, and stops the clock tree, repair and
+ECO stages on any clock buffer that drives nothing. That stop fails on
+rel-7's ``4_cts_built.odb`` (``1 clock buffers drive nothing:
+clkbuf_slew_53``) and passes on rel-6's.
+
+In t7 (commit ``ee59394``) the SRAM clocks arrived at 404.5 to 416.3 ps on the
+tree and the lowest group mean after the balancing was 405.0 ps, against
+354.4 ps with ``err_packet`` stuck on its trunk. The register skew was still
+74.0 ps. Inside one clock gate the leaves spread over up to 49.0 ps
+(``u_lane1.u_state.u_stage8``), because each split of the tree stage's slew
+repair puts its registers a stage behind the other leaves of that gate, and
+the balancing only sees the gate's mean. The latest register,
+``fifo_data[18]`` (469.5 ps), sat behind ``u_ingest.u_head_gate``, which the
+slew repair after the balancing had moved a stage down by splitting its
+balanced net.
+
+t8 first brings the leaves behind each gate to the gate's latest leaf, with
+BUFx2 chains in front of the early leaf buffers, and repairs the slew that the
+taps add before the balancing instead of only after it. The first version
+chased a new latest leaf in every round (127 leaves delayed in round 3), so
+the target of each gate is now fixed in the first round. With that, the
+widest leaf spread under a gate fell from 48.2 to 23.7 ps and the register
+skew from 74.0 to 52.8 ps (commit ``2025c28``, which also lets an SRAM chain
+grow to 24 stages, since in t8 the SRAM tapped at 106.5 ps needed 17).
+
+.. list-table:: Tree stage on rel-7's placement, ``4_cts.odb``, SS_aged
+   :header-rows: 1
+
+   * - database
+     - ``core_clk`` registers, min / mean / max (ps)
+     - register skew (ps)
+     - SRAM clock pins (ps)
+     - setup SS_aged / hold FF before the ECO (ps)
+     - instances
+   * - rel-7
+     - not kept
+     - 146.4
+     - 609.3 and 625.6 for ``u_lb1`` and ``u_lb3`` on the tree
+     - +12.2 / -1.4
+     - 69,164
+   * - t7
+     - 395.5 / 425.0 / 469.5
+     - 74.0
+     - 405.4 to 424.2
+     - +12.2 / -2.9
+     - 68,696
+   * - t8
+     - 428.7 / 456.0 / 481.5
+     - 52.8
+     - 418.1 to 463.0 (one chain capped at 16 stages)
+     - +10.3 / -5.1
+     - 70,428
+
+The leaf chains and the later target cost some 1,700 instances and 31 ps of
+mean latency. t8 was not carried past the tree stage, and ``2025c28`` with
+the chain limit of 24 was first run in rel-8. The ECO's clock slew splits,
+which added 40 ps of skew in rel-6, are not balanced by any of this.
