@@ -18,8 +18,9 @@ set state_file $pnr_dir/6_trunk_next.txt
 set rerouted_file $pnr_dir/6_trunk_rerouted.txt
 set digest_file $pnr_dir/6_trunk_digests.txt
 set stop_mark $pnr_dir/6_trunk.stopped
+set access_file $pnr_dir/6_trunk_access.txt
 if {$round == 1} {
-    file delete $done_mark $stop_mark $state_file $rerouted_file $digest_file $pnr_dir/6_trunk.odb $pnr_dir/6_trunk_clean.odb
+    file delete $done_mark $stop_mark $state_file $rerouted_file $digest_file $access_file $pnr_dir/6_trunk.odb $pnr_dir/6_trunk_clean.odb
     close [open $rerouted_file w]
 } elseif {[file exists $done_mark]} {
     log_step "pass $round: the passes are done"
@@ -62,6 +63,21 @@ if {[file exists $state_file]} {
         if {$kind ne "trunk"} {
             lappend marked_nets $net
         }
+    }
+    close $stream
+}
+# Route every net that once stopped the router as a neighbour in each pass
+# In run rel-8 the router stopped with DRT-1231 on the same scan input pin in
+# passes 1 and 3, each time one pass after its net had been routed again, so
+# every other pass was lost.
+if {[file exists $access_file]} {
+    set stream [open $access_file]
+    foreach name [split [string trim [read $stream]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of $access_file is not in the database"
+        }
+        lappend neighbours $net
     }
     close $stream
 }
@@ -205,6 +221,9 @@ if {$failed} {
         foreach neighbour [concat $neighbours [list $net]] {
             puts $stream [list neighbour [$neighbour getName]]
         }
+        close $stream
+        set stream [open $access_file a]
+        puts $stream [$net getName]
         close $stream
         log_step "pass $round: the router stopped ($message) at $cell/$pin, whose net [$net getName] the next pass routes again"
         exit
