@@ -39,13 +39,13 @@ Both resets together then lose a metric packet not yet copied in full, and
 two resets act each alone when the later is asserted at least twelve
 ``core_clk`` periods plus six ``buf_clk`` periods after the earlier is
 released (the Resets table below). No port or timing arc changed. Its
-layout, run rel-7, did not sign off: the ``core_clk`` port register skew is
-61.9 ps at SS_aged against 50 ps, because ``err_packet`` arrives 62 ps before
-the mean of the port registers, and the SRAM clocks of ``u_lb1`` and
-``u_lb3`` arrive up to 227 ps after the register mean. No views of the
-present RTL are handed off until a layout of it signs off. The views and
-figures in this guide are rel-6's, and a top built on them carries the older
-reset behaviour.
+layout, run rel-8, has not signed off. The sign-off command failed it only
+on two pending rows of an earlier run that no longer covered a failure, and
+3.2 um of clock trunk wire below M6 grew to 16.4 um. In rel-8 the
+``core_clk`` skew is 76.9 ps at SS_aged and the port register skew 8.9 ps.
+No views of the present RTL are handed off until a layout of it signs off.
+The views and figures in this guide are rel-6's, and a top built on them
+carries the older reset behaviour.
 
 Hand-off views
 --------------
@@ -423,7 +423,7 @@ and its gate. The seven latest register clock pins of rel-6 (496.4 to
 510.6 ps) all hang on such nested splits, below the lane 1 stage 7 gate and
 the lane 0 state stage 8 gate, and without them the skew would be 79.0 ps.
 In run rel-3, seven pins behind such nested splits held the skew over 80 ps
-(the run record Clock slew at SS_aged and runs rel-3 to rel-6, section Run
+(the run record Clock slew at SS_aged and runs rel-3 to rel-8, section Run
 rel-3). Earlier runs had 101.5 ps (base-9, before the balanced tree) and
 86.1 ps (full-9-eco).
 

@@ -404,3 +404,13 @@ named in the last column.
      - 70,295
      - 226.53 x 151.74, 51.8%
      - ``slew_run.rst``
+   * - rel-8 (``make signoff`` from a clean clone of ``2025c28``, uninterrupted, 12 threads; RTL ``0553c36``)
+     - sign-off verdict: SIGNOFF FAIL, 27 passed, clocks failed on two stale pending rows (nothing failed under them); with the rows removed, the command on the same results gave SIGNOFF PASS, 28 passed; own miss: trunk layers 16.4 um; skew 76.9 ps
+     - +25.3 (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC deck pass, LVS pass
+     - 71,281
+     - 226.53 x 151.74, 51.8%
+     - ``slew_run.rst``

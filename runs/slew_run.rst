@@ -1,4 +1,4 @@
-Clock slew at SS_aged and runs rel-3 to rel-7
+Clock slew at SS_aged and runs rel-3 to rel-8
 =============================================
 
 The specification limits clock nets to 45 ps at SS_aged. The sign-off
@@ -600,3 +600,91 @@ The leaf chains and the later target cost some 1,700 instances and 31 ps of
 mean latency. t8 was not carried past the tree stage, and ``2025c28`` with
 the chain limit of 24 was first run in rel-8. The ECO's clock slew splits,
 which added 40 ps of skew in rel-6, are not balanced by any of this.
+
+Run rel-8
+---------
+
+``SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-8`` in a fresh clone
+of ``2025c28`` (the RTL of ``0553c36``) with an empty build folder and home,
+uninterrupted (03:12 to 06:47). A first start on ``ba37d05`` was stopped in
+its routing stage, to take the leaf balancing of trial t8 into the run. The
+trunk ECO has nine passes from ``ba37d05`` on.
+
+The clock tree stage gave ``err_packet`` its own leaf buffer, grew every SRAM
+chain on the net driving it, and left no clock buffer without a load. The
+clock report read the ``core_clk`` skew at each stage:
+
+.. list-table:: ``core_clk`` skew over registers and SRAM clock pins, SS_aged
+   :header-rows: 1
+
+   * - database
+     - parasitics
+     - skew (ps)
+     - latest clock pin
+   * - ``4_cts.odb``
+     - placement estimate
+     - 52.8
+     - ``u_lane1.u_state.leaf_metric[54]``, 481.6 ps
+   * - ``6_route.odb``
+     - extracted
+     - 62.8
+     - ``u_lane1.u_state.leaf_metric[50]``, 464.7 ps
+   * - ``6_eco.odb`` after round 1
+     - extracted
+     - 76.1
+     - ``u_decode.g_region_live[0].shadow_bits[83]``, 478.3 ps
+   * - ``6_fill.odb``
+     - extracted
+     - 76.3
+     - ``u_decode.g_region_live[0].shadow_bits[83]``, 478.6 ps
+   * - ``final.odb``
+     - extracted
+     - 76.9
+     - ``u_lb0.u_mem/clk``, 479.2 ps
+
+The ECO split eight leaf nets in round 1 and one in round 4, which added
+14 ps, and the skew stays within the aim of 80 ps (rel-6: 100.7 ps on
+``6_fill.odb``). Setup is +25.3 ps at SS_aged and hold +4.1 ps at FF in the
+sign-off, with 4,076 hold buffers (rel-7: 3,616). Every clock pin is at most
+43.0 ps at SS_aged (41.4 at SS, 37.4 at TT and FF) in the own check, and the
+``core_clk`` port register skew is 8.9 ps at SS_aged.
+
+The sign-off command gave ``SIGNOFF FAIL`` with 27 checks passed. Its clocks
+check passed 20 of 22 items, and the two failures were its own::
+
+    fail pending/port_skew/func/SS_aged/core_clk: nothing fails under the pending row scone_sdm:clocks:port_skew/func/SS_aged/core_clk: remove the row
+    fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row scone_sdm:clocks:port_skew/func/SS/core_clk: remove the row
+
+The rows were those of rel-7's port skew misses, and they were not taken out
+before the run. They were removed afterwards, with the rows of the clock
+report and the clock slew check, which pass. ``signoff run
+signoff/scone_sdm.toml -j 12 --record`` on rel-8's results, in a clone of
+``2025c28`` with only ``signoff/pending`` changed and an output folder of its
+own, then gave ``SIGNOFF PASS`` with 28 checks passed (clocks 20 of 20).
+Without ``--record`` the same command gave ``SIGNOFF FAIL`` on the record
+check alone (``excepted_endpoints: 356, recorded as 354``), because
+``runs/signoff.csv`` holds rel-6's figures. The clocks check still times
+clock slew at TT only (items ``slew/func/TT`` and ``slew/shift/TT``), so the
+``tool:`` row stays.
+
+The own clock trunk layer check failed with 16.4 um of trunk wire in 22
+shapes on M3 to M5 outside pin access (rel-6: 3.2 um, rel-7: 4.5 um). The
+leaf and gate balancing chains made the trunk nets 1,463, against 904 in
+rel-7, and the first pass had 224 of them below M6 (rel-7: 190). The router
+stopped with DRT-1231 on ``u_decode.g_region_live[3].shadow_bits[216]/SE``
+in passes 1, 3, 5 and 7. Each time the next pass routed its net
+(``net32479``) as a neighbour and went through, but the pass after that
+dropped it and stopped again::
+
+    [flow] pass 2: 67 trunk nets below M6 away from their pins, 3 markers on 5 nets, 762 s
+    [flow] pass 4: 41 trunk nets below M6 away from their pins, 2 markers on 3 nets, 519 s
+    [flow] pass 6: 23 trunk nets below M6 away from their pins, 3 markers on 5 nets, 538 s
+    [flow] pass 8: 16 trunk nets below M6 away from their pins, 2 markers on 3 nets, 445 s
+
+``trunk_final.tcl`` took pass 9's database with 17 trunk nets below M6.
+Commit ``a95e393`` routes a net that once stopped the router as a neighbour
+in every later pass. No layout run has it yet.
+
+Not done in this run: the integration notes and ``runs/signoff.csv`` keep
+rel-6's figures, since rel-8 did not sign off, and the trunk ECO's effect on
+hold was not repaired (hold +4.1 ps at FF on the final database).

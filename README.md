@@ -8,56 +8,52 @@ two cells per cycle at 1.0 GHz, to the LDPC decoder. The block `scone_sdm` is
 one flat level on ASAP7 with eight SRAM macros, closed on aged setup views
 (the SS corner with every delay and transition scaled by 1.06).
 
-![Final layout, run rel-6: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
+![Final layout, run rel-8: line buffers west, lane 0 north, lane 1 south; flip-flops coloured by unit](runs/layout_final.png)
 
-The layout above is the final database of run rel-6, the last signed-off
-layout, whose RTL is that before `0553c36` (`runs/slew_run.rst`). Flip-flops are coloured by unit (ingest
-purple, packet decoder red, decode green, transpose orange, lane 0 blue,
-lane 1 teal, output yellow); logic cells lost their unit names in flat
-synthesis and are not drawn.
+The layout above is the final database of run rel-8, the layout of the
+present RTL. Flip-flops are coloured by unit (ingest purple, packet decoder
+red, decode green, transpose orange, lane 0 blue, lane 1 teal, output
+yellow); logic cells lost their unit names in flat synthesis and are not
+drawn.
 
 ## Status
 
 **The block is not signed off on the present RTL.** The requirements sign a
 block off when one uninterrupted run gives `SIGNOFF PASS` and the project's
-own checks pass. Run rel-7 is the layout of the present RTL (commit
+own checks pass. Run rel-8 is the layout of the present RTL (commit
 `0553c36`, see RTL freeze below): one uninterrupted
-`SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-7` in a fresh clone of
-commit `1f3faec` with an empty build folder and home. The sign-off command
-gave `SIGNOFF FAIL` for it, with 27 checks passed and the clocks check failed:
-the `core_clk` port register skew is 61.9 ps at SS_aged and 57.9 ps at SS
-against 50 ps, both on `err_packet`. Three own checks miss in rel-7:
+`SIGNOFF_ARGS=--record make signoff THREADS=12 RUN=rel-8` in a fresh clone of
+commit `2025c28` with an empty build folder and home. Two things stand
+between it and sign-off:
 
-- Clock report: the `core_clk` skew is 289.4 ps at SS_aged against the aim of
-  80 ps (registers 124.9 ps, SRAM clock pins 247.4 ps). Two SRAM clock chains
-  got 14 and 15 stages too many, because the first chain buffer hid its own
-  delay; commit `093bbbf` fixes the stage estimate and was checked on the
-  clock tree stage only (trial t6, SRAM skew 63.3 ps). `err_packet` hangs
-  alone on a trunk buffer that the balancing cannot delay. Five ways of
-  keeping a clock slew split from putting its registers a stage behind
-  their group were tried and missed (`runs/slew_run.rst`, Trials on the
-  clock slew split).
-- Clock slew at four corners: the check stopped on an unloaded clock net
-  with no wire, left by a split buffer of the tree stage, so it timed no
-  pin. The sign-off command's TT item read 37.4 ps.
-- Clock trunk layers: 4.5 um in five shapes below M6 outside pin access
-  (rel-6: 3.2 um).
+- The sign-off command gave `SIGNOFF FAIL` with 27 checks passed. Its only
+  failures are two rows of `signoff/pending`, left from run rel-7, for the
+  `core_clk` port register skew at SS_aged and SS. Nothing failed under them
+  (8.9 ps at SS_aged against 50 ps), and the command fails a pending row
+  that no longer covers a failure. The rows were removed after the run.
+  On rel-8's results with the present `signoff/pending`, `signoff run
+  signoff/scone_sdm.toml -j 12 --record`, with the run's own arguments,
+  gave `SIGNOFF PASS` with 28 checks passed. Without `--record` it failed
+  only the record check, because its 356 excepted endpoints differ from the
+  354 of rel-6 in `runs/signoff.csv`. These are later runs of the command on
+  the same layout, not an uninterrupted run.
+- The own clock trunk layer check misses: 16.4 um of trunk wire in 22
+  shapes lies on M3 to M5 outside pin access, against 3.2 um in rel-6. The
+  leaf balancing of the clock tree stage raised the trunk nets from 904 to
+  1,463, and the trunk ECO lost every other pass because the router stopped
+  on the same scan enable pin (DRT-1231). Commit `a95e393` keeps that
+  net in every later pass; no layout run has it yet.
 
-These misses, and the port skew items, stand in `signoff/pending`. Setup is
-+7.7 ps at SS_aged and hold +4.4 ps at FF in rel-7, and routing, DRC, LVS,
-IR drop (9.24 mV), equivalence, gate-level simulation, scan shift, SLVT
-(0.81%), the floorplan targets and the views check pass. The records are
-`runs/slew_run.rst` (section Run rel-7) and `runs/rel7_excerpts.txt`. The
-next layout run must carry `093bbbf` and a fix for the `err_packet` leaf and
-the unloaded split buffer.
-
-The last signed-off layout is that of run rel-6 (commit `1436131`, RTL of
-`81c2463`): `make signoff` gave `SIGNOFF PASS` with 28 checks passed, and
-`runs/signoff.csv` holds its figures. Its RTL lacks the reset fix of
-`0553c36`, so in a four-state simulation from unknown state its outputs
-stay unknown after the power-on reset. Its own checks missed the clock trunk
-layers (3.2 um) and the skew aim (101.2 ps). The table below, the layout
-picture and the integration notes' figures are rel-6's.
+Every other own check passes on rel-8: the `core_clk` skew is 76.9 ps at
+SS_aged against the aim of 80 ps, every clock pin is at most 43.0 ps at
+SS_aged, SS, TT and FF, and SLVT, the floorplan targets, scan shift on the
+final netlist, flat and port timing and the views check pass. The records
+are `runs/slew_run.rst` (section Run rel-8) and `runs/rel8_excerpts.txt`.
+`runs/signoff.csv` still holds the figures of run rel-6, the last run that
+gave `SIGNOFF PASS`, and the integration notes' figures are rel-6's too.
+rel-6 (commit `1436131`, RTL of `81c2463`) lacks the reset fix of
+`0553c36`, and its own checks missed the trunk layers (3.2 um) and the skew
+aim (101.2 ps).
 
 **Release 1.0** is commit `f785303`, built and judged by run rel-1: `make
 signoff` and `signoff run signoff/scone_sdm.toml --release` both gave
@@ -66,7 +62,7 @@ its flow has no trunk ECO, and its final database is what this flow calls
 `6_fill.odb`. It is built by checking that commit out and running `make
 signoff`.
 
-| target (the specification's) | measured in rel-6 (RTL of `81c2463`) | source |
+| target (the specification's) | measured in rel-8 (RTL of `0553c36`) | source |
 |---|---|---|
 | throughput, at least 1.995 cells per cycle | 2.000 | bench `+test=workload`, sign-off |
 | bench runs on the RTL | 12 runs, the bench check passes 16 of 16 items | sign-off, and CI |
@@ -74,22 +70,22 @@ signoff`.
 | coverage, 90% of lines and branches | 97.3% and 99.2% | sign-off, and CI |
 | mutants, 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one survivor listed) | sign-off, and CI |
 | metric update gap, at most 900 cycles (interface) | 794 cycles | bench `+test=metric`, sign-off |
-| setup on aged views, func | +14.2 ps at SS_aged (`u_lane0.u_class.g_three.class_metric[30]` to `u_lane0.s7_state_metric[39]`); +73.3 ps at SS | sign-off and own flat timing |
-| setup on aged views, shift | +683.5 ps at SS_aged | sign-off and own flat timing with the clock gates open |
-| hold on fresh views, both modes | +4.3 ps at FF (`u_lane1.s5_score_q[398]` to `u_lane1.u_class.g_three.class_pass[131]`), +7.7 ps at TT, +12.5 ps at SS, +13.7 ps at SS_aged | sign-off |
-| slew 70 ps on data nets | met at every corner; worst 69.8 ps at SS_aged (`_75586_/A`) | sign-off |
-| slew 45 ps on clock nets | met at every corner: 44.5 ps at SS_aged (`u_decode.g_region_live[3].shadow_bits[146]/CLK`), 43.3 at SS, 39.1 at TT, 37.9 at FF | own clock slew check; the sign-off's item times TT only (39.1 ps) |
-| port registers' clock within 50 ps of their mean | met: `core_clk` 10.6 ps, `buf_clk` 6.6 ps at SS_aged | sign-off |
-| `core_clk` insertion and skew, registers and SRAMs | 409.4 to 510.6 ps, skew 101.2 ps at SS_aged (aim 80 ps, missed); 224.2 to 278.9 ps, skew 54.7 ps at FF | own clock report |
-| `buf_clk` insertion and skew | 202.9 to 215.0 ps, skew 12.1 ps at SS_aged; 106.5 to 116.3 ps, skew 9.7 ps at FF | own clock report |
-| clock trunks on M6 and M7 only | not met: 3.2 um of trunk wire (3 shapes on 3 nets) below M6 outside pin access | own trunk layer check |
-| routed wire by layer, every net | M2 110,021, M3 174,272, M4 86,343, M5 24,171, M6 23,203, M7 12,938 um; none on M1, M8 or M9 | sign-off, from the routed wires of the final database |
-| SLVT at most 28% of instances | 1.01% of 70,590 instances | own check |
-| planned size about 48,000 instances | 51,079 cells synthesized; 70,582 placed, of which 3,738 hold buffers and 2,285 clock buffers (and 1,134 tree dummy loads) | sign-off, own clock report |
-| die 1.5:1 at 52% starting utilization, fixed at freeze (34,300 to 34,374 um2) | 226.53 x 151.74 um (34,374 um2), core 1.500:1, 51.80% | own check and sign-off goals |
+| setup on aged views, func | +25.3 ps at SS_aged (`u_lane0.u_class.g_three.class_pass[76]` to `u_lane0.s7_state_metric[86]`); +84.3 ps at SS | sign-off and own flat timing |
+| setup on aged views, shift | +680.8 ps at SS_aged | sign-off and own flat timing with the clock gates open |
+| hold on fresh views, both modes | +4.1 ps at FF (`u_lane1.s3_prior_q[15]` to `u_lane1.s4_prior_q[15]`), +9.3 ps at TT, +16.6 ps at SS, +18.8 ps at SS_aged | sign-off |
+| slew 70 ps on data nets | met at every corner; worst 67.6 ps at SS_aged (`hold42322/A`) | sign-off |
+| slew 45 ps on clock nets | met at every corner: 43.0 ps at SS_aged (`clkbuf_3_3__f_u_ingest.g_entry[10].entry_clk/A`), 41.4 at SS, 37.4 at TT, 37.4 at FF | own clock slew check; the sign-off's item times TT only (37.4 ps) |
+| port registers' clock within 50 ps of their mean | met: `core_clk` 8.9 ps, `buf_clk` 21.5 ps at SS_aged | sign-off |
+| `core_clk` insertion and skew, registers and SRAMs | 402.3 to 479.2 ps, skew 76.9 ps at SS_aged (aim 80 ps); 218.9 to 265.0 ps, skew 46.0 ps at FF | own clock report |
+| `buf_clk` insertion and skew | 226.1 to 255.4 ps, skew 29.3 ps at SS_aged; 118.9 to 134.9 ps, skew 16.0 ps at FF | own clock report |
+| clock trunks on M6 and M7 only | not met: 16.4 um of trunk wire (22 shapes) below M6 outside pin access | own trunk layer check |
+| routed wire by layer, every net | M2 109,454, M3 173,987, M4 86,236, M5 22,736, M6 23,614, M7 13,600 um; none on M1, M8 or M9 | sign-off, from the routed wires of the final database |
+| SLVT at most 28% of instances | 0.80% of 71,281 instances | own check |
+| planned size about 48,000 instances | 51,129 cells synthesized; 71,273 placed, of which 4,076 hold buffers and 2,741 clock buffers (and 1,122 tree dummy loads) | sign-off, own clock report |
+| die 1.5:1 at 52% starting utilization, fixed at freeze (34,300 to 34,374 um2) | 226.53 x 151.74 um (34,374 um2), core 1.500:1, 51.81% | own check and sign-off goals |
 | detailed routing, DRC, LVS, antennas | 0 router violations; DRC passes (the deck on 74 of 368 windows); LVS passes; antennas not applicable (the kit has no antenna rules) | sign-off |
 | reset and clock-domain crossings | pass | sign-off |
-| static IR drop 2% per rail | `VDD` 9.26 mV (1.32%), `VSS` 7.51 mV (1.07%); power 84.35 mW at the workload | sign-off |
+| static IR drop 2% per rail | `VDD` 9.25 mV (1.32%), `VSS` 7.51 mV (1.07%); power 84.82 mW at the workload | sign-off |
 
 What is closed and what is open:
 
@@ -97,14 +93,13 @@ What is closed and what is open:
   vectors, the RTL of every unit at full size, the top-level testbench,
   mutants and coverage, the latency and four-state tests, and the flow from
   synthesis to the hand-off views and their checks.
-- Open (`signoff/pending`): the layout of the present RTL (run rel-7) fails
-  the sign-off command's `core_clk` port skew at SS_aged and SS, and misses
-  the own checks of skew (289.4 ps), clock slew (stopped on an unloaded
-  net) and clock trunk layers (4.5 um). The sign-off command's clock slew
-  item stands as a `tool:` row, because it times TT only, and the own clock
-  slew check at four corners stands in for it. The causes and the attempts
-  are in `runs/closure_trials.rst`, `runs/trunk_trial.rst`,
-  `runs/trunk_eco.rst` and `runs/slew_run.rst`.
+- Open (`signoff/pending`): the own clock trunk layer check on rel-8
+  (16.4 um below M6), and the sign-off verdict of an uninterrupted run with
+  the present pending rows. The sign-off command's clock slew item stands as
+  a `tool:` row, because it times TT only, and the own clock slew check at
+  four corners stands in for it. The causes and the attempts are in
+  `runs/closure_trials.rst`, `runs/trunk_trial.rst`, `runs/trunk_eco.rst`
+  and `runs/slew_run.rst`.
 - Listed weaknesses: one mutant survives in the packet decoder (the reset
   value of a table's recorded segment count). It was tried twice: a
   functional argument and a sweep of 90 core resets around table updates
@@ -118,10 +113,10 @@ What is closed and what is open:
   where they may act either way (the front unit test's random resets reach
   that band). The bench allows at most 12 runs, so
   the stall runs of the metric and reset cases share one run (`+test=stalls
-  +seed=3 +case=metric,reset`). The layout has 70,590 instances in rel-6
+  +seed=3 +case=metric,reset`). The layout has 71,281 instances in rel-8
   against a plan of about 48,000. The clock trunk ECO repairs no hold, and in
-  rel-5 it left +0.5 ps at FF. Data slew at SS_aged is 69.8 ps against 70 ps,
-  and clock slew 44.5 ps against 45 ps, in rel-6. The DRC check ran the
+  rel-5 it left +0.5 ps at FF. Data slew at SS_aged is 67.6 ps against 70 ps,
+  and clock slew 43.0 ps against 45 ps, in rel-8. The DRC check ran the
   deck on 74 of the die's 368 windows. The timing models are corrected to
   flat timing by the same script that writes them, so their check is partly
   circular (`runs/views_check.rst`).
@@ -147,7 +142,8 @@ report, a review or a failing test, and is named with it in the commit and in
 in CI on every change.
 
 Changes after the freeze, each with its reason (the RTL of layout runs
-full-7 to rel-2 is that of `b4671ce`, and from rel-3 on that of `81c2463`):
+full-7 to rel-2 is that of `b4671ce`, of rel-3 to rel-6 that of `81c2463`,
+and of rel-7 and rel-8 that of `0553c36`):
 
 | commit | change | reason |
 |---|---|---|
@@ -215,7 +211,9 @@ set-up (`scripts/setup_tech.py`) writes the SS_aged Liberty to `build/tech`.
 The stage scripts are in `flow/openroad` and write to `build/pnr`.
 `flow/openroad/trunks.tcl` holds the clock trunk walk and the procedures of
 the trunk ECO, and also the earlier trial route of `runs/trunk_trial.rst`,
-which no stage calls.
+which no stage calls. The ECO's clock slew repair that copies a leaf buffer
+instead of splitting below it was taken out of the flow again and runs at
+commit `29515f5` (`runs/slew_run.rst`, Trials on the clock slew split).
 
 ## Hand-off views
 
