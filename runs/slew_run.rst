@@ -683,7 +683,11 @@ dropped it and stopped again::
 
 ``trunk_final.tcl`` took pass 9's database with 17 trunk nets below M6.
 Commit ``a95e393`` routes a net that once stopped the router as a neighbour
-in every later pass. No layout run has it yet.
+in every later pass. Trial t9 ran the trunk ECO with it on a copy of
+rel-8's filled layout at 3 threads: pass 1 stopped on the same pin, pass 2
+left 67 nets as in rel-8, and pass 3 routed with ``net32479`` and one marker
+net as neighbours and left 41 nets, the count that rel-8 reached only in
+pass 4. The trial was stopped after pass 3, and no layout run has the change.
 
 Not done in this run: the integration notes and ``runs/signoff.csv`` keep
 rel-6's figures, since rel-8 did not sign off, and the trunk ECO's effect on

@@ -42,7 +42,8 @@ between it and sign-off:
   leaf balancing of the clock tree stage raised the trunk nets from 904 to
   1,463, and the trunk ECO lost every other pass because the router stopped
   on the same scan enable pin (DRT-1231). Commit `a95e393` keeps that
-  net in every later pass; no layout run has it yet.
+  net in every later pass. In trial t9 on rel-8's filled layout it gained
+  one pass, and no layout run has it yet.
 
 Every other own check passes on rel-8: the `core_clk` skew is 76.9 ps at
 SS_aged against the aim of 80 ps, every clock pin is at most 43.0 ps at
@@ -238,13 +239,5 @@ lock,design,bench,coverage,mutants`, the flow through placement with the
 floorplan check, `signoff run --early` on the placed database, and the scan
 shift simulation through all eight chains of the placed database, and ends
 with a line `N passed, N failed`. CI runs it through `.ci/run`. On a clean
-clone with an empty HOME it passed 10 of 10 in 983 s on commit `1f3faec`
-(held to 3 of the machine's 15 cores beside run rel-7), in 1,057 s on commit `7455441`
-(beside run rel-6 of 12 threads), in 1,121 s on commit `eb23545`
-(beside a trunk ECO trial of 12 threads), in 1,218 s on commit `81c2463`
-(the metric record change, beside two layout runs of 8 threads each), in
-1,034 s on commit `23840ae` (the trunk ECO records, machine otherwise idle
-but for its own views check),
-in 951 s on commit `3a3106f` (the release records, machine otherwise idle), in 998 s on commit `59b541c`,
-held to 3 of the machine's 15 cores beside run full-11, and in 863 s on
-commit `d8d46a6` with one sign-off run beside it.
+clone of commit `0e2b5c5` with an empty HOME it passed 10 of 10 in 937 s,
+beside a trunk ECO trial of 3 threads.
