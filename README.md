@@ -50,7 +50,7 @@ SS_aged against the aim of 80 ps, every clock pin is at most 43.0 ps at
 SS_aged, SS, TT and FF, and SLVT, the floorplan targets, scan shift on the
 final netlist, flat and port timing and the views check pass. The records
 are `runs/slew_run.rst` (section Run rel-8) and `runs/rel8_excerpts.txt`.
-`runs/signoff.csv` still holds the figures of run rel-6, the last run that
+`runs/signoff.csv` still holds the figures of run rel-6, the last uninterrupted run that
 gave `SIGNOFF PASS`, and the integration notes' figures are rel-6's too.
 rel-6 (commit `1436131`, RTL of `81c2463`) lacks the reset fix of
 `0553c36`, and its own checks missed the trunk layers (3.2 um) and the skew
